@@ -1,0 +1,7 @@
+// Sizing of the correlation engine, set once for the whole design.
+`ifndef ACE_PARAMS_VH
+`define ACE_PARAMS_VH
+
+`define ACE_ORDER_LANES 4
+
+`endif
