@@ -1,0 +1,58 @@
+# Angular correlation engine on IHP SG13G2
+
+SHELL := /bin/bash
+PYTHON ?= python3
+
+.PHONY: all cases model-check sweep bench lint signoff-function early views help
+
+all: help
+
+help:
+	@echo "cases        regenerate tests/cases from the reference model"
+	@echo "model-check  self-test of the reference model"
+	@echo "sweep        gather-rate sweep of the cycle model"
+	@echo "model        Murphi models of the arbiter and the token order"
+	@echo "lint         Verilator lint of both levels"
+	@echo "bench        testbench on the RTL through the sign-off tool"
+	@echo "synth-engine floorplan-engine place-engine synth-top floorplan-top place-top"
+	@echo "ci-place-engine  engine through global placement with its CI checks"
+	@echo "early        early sign-off of both levels"
+	@echo "signoff      every level to GDS and the whole sign-off"
+	@echo "views        hand-off views"
+
+# MODEL AND CASES
+cases:
+	$(PYTHON) model/gen_cases.py
+
+model-check:
+	$(PYTHON) model/test_model.py
+
+sweep:
+	$(PYTHON) model/gather_model.py --sweep
+
+include model/murphi/Makefile.inc
+
+# RTL
+TOP_RTL := rtl/common/*.v rtl/ihp/*.v rtl/engine/*.v rtl/ace_engine.v rtl/top/*.v rtl/ace_top.v
+KIT_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+
+lint:
+	verilator --lint-only -Wall -Wno-fatal -Irtl --top-module ace_top $(TOP_RTL) \
+	    $(SRAM_MODELS)/RM_IHPSG13_1P_512x64_c2_bm_bist.v $(SRAM_MODELS)/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+	    $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v +define+FUNCTIONAL \
+	    $(KIT_CELLS) $(dir $(KIT_CELLS))sg13g2_udp.v
+
+bench:
+	signoff run signoff/ace_top.toml --only lock,design,bench
+
+# FLOW
+include flow/Makefile.inc
+
+early:
+	signoff run signoff/ace_engine.toml --early build/ace_engine/placed.odb
+	signoff run signoff/ace_top.toml --early build/ace_top/placed.odb
+
+views:
+	@echo "views: hand-off views are not built yet" >&2
+	@exit 1

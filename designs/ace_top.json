@@ -1,0 +1,49 @@
+{
+  "top": "ace_top",
+  "files": [
+    "rtl/common/ace_sync.v",
+    "rtl/common/ace_reset_sync.v",
+    "rtl/ihp/ace_bank_ram.v",
+    "rtl/ihp/ace_sum_ram.v",
+    "rtl/ihp/ace_clock_gate.v",
+    "rtl/engine/*.v",
+    "rtl/ace_engine.v",
+    "rtl/top/*.v",
+    "rtl/ace_top.v"
+  ],
+  "inc": ["rtl"],
+  "clocks": [
+    {"port": "clk", "period_ns": 8.695, "target_ns": 8.695},
+    {"port": "rd_clk", "period_ns": 16.0, "target_ns": 16.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "rd_rst_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "ace_tb",
+    "files": ["tb/*.sv"],
+    "inc": ["tb"],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=geometry_worst",
+      "+test=geometry_center",
+      "+test=config",
+      "+test=stalls",
+      "+test=dumps",
+      "+test=core_reset_words",
+      "+test=reset_core",
+      "+test=reset_readout",
+      "+test=reset_min +verilator+rand+reset+2",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/ace_model.py",
+  "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist", "ace_engine"],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "flow/ace_top/config.mk", "sdc": ["constraints/ace_top_func.sdc"]},
+  "goal": {"figure": "bench_frame_cycles", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,151 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in
+it and were given only the requirements and the plan. They worked concrete
+cases through it and recomputed its budgets. A second reading of the plan
+against the requirements added four cases (S1 to S4). Each finding below
+gives the failing case, the fix now in the design, and the test or run
+that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Sustained frames with ``result_ready`` high. An in-order merger reads
+       only frame k, so engine k + 1 fills its output and combine storage
+       and stops. Frames are accepted every 2,000 to 2,600 cycles instead
+       of 1,024.
+     - high
+     - Reorder store of 24 ring records in the top at their real widths.
+       The frame being merged bypasses it, so the merger always
+       progresses.
+     - Bench run ``workload`` (``frame_cycles`` at most 1,024); store
+       occupancy at the longest gather in the gather model record; Murphi
+       token-order model with the store full.
+   * - R2
+     - ``res_ready`` low with the combine register full. Ring r + 2
+       finishes and stops issuing, but samples of ring r + 3 are already
+       in the pipeline and land in accumulators that still hold ring r + 2.
+     - high
+     - A port reserves the combine register for the ring it is finishing
+       before it issues the first sample of its next ring.
+     - Bench run ``stalls`` (long ``result_ready`` stalls at ring
+       boundaries, checked bit-exact); Murphi arbiter model.
+   * - R3
+     - Centre (64, 64) with circular rings. Opposite pairs with an odd row
+       sum always conflict, giving 1.04 to 1.10 samples per cycle.
+     - high
+     - Four-entry issue window per port; the arbiter grants the oldest
+       disjoint pair. No geometry range is excluded.
+     - Gather model sweep over a quarter-pixel grid of centres, small and
+       wide ring sets and ellipses; bench runs ``geometry_worst`` and
+       ``geometry_center``.
+   * - R4
+     - ``rst_n`` while word 41 of a record waits at the port with
+       ``result_ready`` low. The rest of the record never exists, so valid
+       drops early, ``result_last`` is missing or the port hangs.
+     - high
+     - The readout stage, which the core reset does not clear, completes
+       the record with words of value 0 and ``result_last``. The first
+       header after the reset has the abort flag.
+     - Bench run ``core_reset_words`` (core reset at each word position,
+       ``result_ready`` high and low).
+   * - R5
+     - FIFO empty at pointer 10. The core reset clears the write pointer,
+       four Gray bits change at once, and the readout side reads stale
+       entries as data.
+     - high
+     - Neither pointer is cleared by a reset. A flush handshake stops both
+       sides, clears each pointer in its own domain and restarts them
+       after the acknowledge (see S1).
+     - Bench runs ``reset_min``, ``reset_core`` and ``reset_readout``
+       (resets at each cycle of a transfer, random clock phase); Murphi
+       token-order model.
+   * - R6
+     - Dump of a bin holding many frames; ``rd_rst_n`` pulses while the
+       record is in the FIFO. The record is dropped and the bin already
+       cleared.
+     - medium
+     - The bin is cleared only when the readout side reports the dump's
+       last word taken at the port. A lost dump is sent again. During a
+       readout reset the merger stops at a record boundary and pops
+       nothing.
+     - Bench run ``dumps`` (readout reset at each word of a dump record);
+       Murphi token-order model.
+   * - R7
+     - With the original content the top's own area reaches only 39% at
+       3:2. The 784 um sum macros fit the spine only in R90, and the south
+       clock trunk cannot use the vertical TopMetal1.
+     - medium
+     - Outline re-derived from the first synthesis with the reorder store;
+       sum macros in R90 at the spine's south end, supplied from
+       TopMetal1; trunk on Metal5 in the south channel.
+     - Floorplan run record with utilization per partition, channel widths
+       and macro orientation from the floorplan check script.
+   * - R8
+     - The next load's sideband rewrites the lane orders while the last
+       samples of the previous frame are still in the DFT lanes.
+     - medium
+     - The engine holds the new orders and copies them into the lanes when
+       the new gather starts. The geometry is written at once, because
+       nothing reads it after the last grant.
+     - Bench run ``config`` (orders changed between consecutive frames of
+       one engine).
+   * - S1
+     - A reset asserted asynchronously into the FIFO pointers while the
+       other side keeps running. ``rst_n`` alone clears the read pointer
+       at any phase of ``rd_clk``, so the output stage can capture a mix of
+       two words; ``rd_rst_n`` alone moves the write pointer under the
+       running merger.
+     - high
+     - No reset touches a FIFO pointer. A synchronized request stops the
+       running side first, each side clears its own pointer, and both
+       restart after the acknowledge and two settling cycles.
+     - Bench runs ``reset_min``, ``reset_core`` and ``reset_readout``;
+       Murphi token-order model.
+   * - S2
+     - Circle centred at (68, 64) with all 24 radii at 0.9 px. Every
+       neighbourhood of both ports contains bank 0, so no pair is ever
+       disjoint and the gather runs at 1.0 sample per cycle.
+     - high
+     - Word reuse: an entry that needs exactly the words of its own port's
+       last bank read takes them from that port's captured copy and claims
+       no bank.
+     - Gather model sweep of lists of 24 equal radii from 0.25 to 60 px;
+       bench run ``geometry_center``.
+   * - S3
+     - Frames 0 to 9 in bin 2, a dump of bin 2, then frame 10 in bin 2.
+       The merger pops frame 10 before the dump's acknowledge, adds its
+       early rings to bin 2, and the delayed clear then erases them.
+     - high
+     - After a dump the merger pops no token until the acknowledge has
+       arrived and the bin has been cleared.
+     - Bench run ``dumps`` (frames in the dumped bin right after the dump);
+       Murphi token-order model.
+   * - S4
+     - The dump's last word is taken, and ``rd_rst_n`` is asserted before
+       the acknowledge reaches the core. The core sends the dump again,
+       and the host cannot tell it from new data.
+     - medium
+     - The repeat keeps its sequence number and carries the repeat flag;
+       the host discards a dump that it already holds. The lost count may
+       include a record taken just before the reset.
+     - Bench run ``dumps`` (readout reset at each word of the record and
+       just after its last word).
+
+Two smaller corrections were made to the plan: a load beat is 16 pixels,
+not half a row, and the SRAM read margin at the slow corner is 1.0 to
+1.2 ns after the scan flop's setup, not 1.3 ns.
+
+Recomputed and found to hold: SRAM input hold (one delay cell per pin,
+about 1,400 pins), clock insertion to the farthest sink (about 4.1 to
+4.4 ns), port budgets against the channel wire lengths, routing tracks for
+the frame bus in a 50 um channel (about two thirds full) and the IR drop
+split.

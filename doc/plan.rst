@@ -1,0 +1,235 @@
+Implementation plan
+===================
+
+The block is the angular correlation and variance engine of the 4D-STEM
+detector processor, ported from sky130 to IHP SG13G2 at 115 MHz. It has
+two levels. The engine partition ``ace_engine`` is hardened once and placed
+four times. The top ``ace_top`` holds the four engines, the input parser
+and dealer, the reorder store and merger, the variance accumulator with
+its two sum memories, and the readout side on ``rd_clk``. The same RTL with
+the sky130 wrapper files gives the sky130 reference netlist. What is seen
+at the ports is specified in *Interface and behaviour*.
+
+Names
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - name
+   * - levels
+     - ``ace_top``, ``ace_engine``
+   * - engine instances
+     - ``u_engine_0`` (NW), ``u_engine_1`` (NE), ``u_engine_2`` (SW),
+       ``u_engine_3`` (SE)
+   * - frame banks (per engine)
+     - ``u_bank_0`` to ``u_bank_3``, RM_IHPSG13_1P_512x64_c2_bm_bist
+   * - sum memories (top)
+     - ``u_sum``, ``u_sumsq``, RM_IHPSG13_1P_256x64_c2_bm_bist
+   * - clocks
+     - ``clk`` 115 MHz (8.695 ns), ``rd_clk`` 62.5 MHz (16 ns), asynchronous
+   * - resets
+     - ``rst_n`` core, ``rd_rst_n`` readout, both active low
+   * - modes
+     - ``func``, ``shift`` (both clocks at 25 MHz, ``scan_en`` =
+       ``scan_mode`` = 1)
+   * - sizing constant
+     - ``ORDER_LANES`` in ``rtl/ace_params.vh``, 4, accepted 3 to 5
+
+Data flow
+---------
+
+Frames arrive on the west edge as 1,024 beats of 16 pixels. The parser
+splits the stream into frames and configuration packets. The dealer sends
+frame k to engine k mod 4 on a load bus shared by the four engines, and
+streams the frame's configuration to the same engine on a 16-bit sideband
+during the load. A token queue records every frame and dump command in
+input order.
+
+Each engine stores the frame in its four banks, one load beat writing one
+word into each bank of the row's parity. Two coordinate generators (port A
+for angles 0 to 63, port B for 64 to 127 of the same ring) feed four-entry
+issue windows. The bank arbiter grants the oldest pair whose banks are
+disjoint, so both ports read in the same cycle whenever the frame layout
+allows. Granted points pass a fixed-latency pipeline of bank read, pixel
+select and bilinear interpolation into the DFT lanes, which accumulate
+the cosine and sine sums of each symmetry order. At each ring end the two
+ports' partial sums meet in a combine register, one shared squarer forms
+the power per lane, and the ring record leaves through a two-record output
+buffer.
+
+The merger pops tokens in order, takes frame k's records from engine
+k mod 4 and writes them with a header into the result FIFO. Records of
+later frames wait in a reorder store of flops. The accumulator adds each
+ring sum and its square into the sum memories by read-modify-write. The
+FIFO crosses to ``rd_clk``, and the output stage sends the words on the
+east edge.
+
+Sizes
+-----
+
+Throughput
+~~~~~~~~~~
+
+Frames arrive at one every 1,024 cycles at most, because a frame is 1,024
+beats. With four engines in turn, each engine gets 4,096 cycles per frame:
+1,024 to load and 3,072 for 3,072 samples (24 rings of 128 angles), ring
+changes and drain. The gather must therefore average at least
+3,072 / 2,793 = 1.1 samples per cycle at the arbiter, which leaves 279
+cycles for ring changes and the pipeline drain. The peak is 2.
+
+The loss of the second SRAM port is the main risk. With one port per bank,
+the two gather ports conflict whenever their neighbourhoods share a bank.
+The issue window of four entries per port lets the arbiter pick a disjoint
+pair from 16 candidates. Word reuse covers small rings, where successive
+points of one port fall in the same words and the pair rule alone stays
+near 1.0 (a circle at (68, 64) with all radii at 0.9 px). The cycle model
+(*Gather cycle model* run record) gives the rate over the sweep.
+
+Output needs 1 + 24 W = 73 words per frame at L = 4, against 556 cycles of
+``rd_clk`` per frame period, so the readout port is loaded to 13%.
+
+Reorder store
+~~~~~~~~~~~~~
+
+With a gather of G cycles, when engine k finishes, engine k + 1 has about
+24 (G - 1,024) / G ring records ready and engine k + 2 about
+24 (G - 2,048) / G. At the longest gather that the budget allows,
+G = 3,072, that is 16 + 8 = 24 records. Each record holds S (19 bits), L
+powers of 32 bits and its tags, 147 bits of data at L = 4, so the store is
+about 3,600 flops. The cycle model repeats this count.
+
+SRAM timing at the slow corner
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Clock to A_DOUT is 6.4 to 6.7 ns of the 8.695 ns period. After 0.26 ns of
+uncertainty, 5% derate on the macro and the capture flop's setup with its
+scan multiplexer, about 1.0 to 1.2 ns remain for the wire to the capture
+flop. The capture flops therefore sit along the macro's pin edge with no
+logic in between, and the macro's clock pin sits at the early edge of the
+skew window. The address and data inputs need up to 1.4 ns (A_ADDR) and
+1.2 ns (A_DIN) of hold, so the address registers drive the pins directly
+and we budget about one delay cell per input pin: some 1,400 pins and
+about 2,000 hold cells over the whole block. A_BM is tied high, the BIST
+pins are tied off and A_DLY is tied to 1.
+
+Clock
+~~~~~
+
+Insertion delay is at most 5.1 ns and skew at most 0.7 ns from the block's
+clock pin to every flop and SRAM clock pin across both levels. The clock
+pin is at the south-west corner, so we plan:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25
+
+   * - segment
+     - budget (ns)
+   * - trunk, SW corner to die centre (Metal5 along the south channel, then TopMetal1 up the spine)
+     - 1.2 to 1.5
+   * - spine distribution to the four engine clock pins and the top's registers
+     - 0.6
+   * - inside an engine
+     - 1.5 to 2.0
+   * - farthest sink
+     - about 4.4
+
+The top's tree is balanced against the engine latency that the engine's
+timing views give.
+
+Port budgets
+~~~~~~~~~~~~
+
+The frame stream has 3.9 ns in and out, the readout stream 6.4 ns each way
+and the scan ports 40% of the shift period, all against the mean clock
+arrival at the registers. Every top input is captured in a flop and every
+output is driven by one. The engine ports connect to top registers in the
+spine over up to 1.5 mm of buffered wire, about 1.5 ns at the slow corner.
+An engine input therefore gets 4.3 ns of the period outside the engine
+(top flop clock to output, wire and skew), and an engine output leaves
+4.3 ns for the wire and the top's capture flop, which leaves the engine
+itself about 4 ns each way after uncertainty. Both ends register these
+signals, so the budgets hold with margin.
+
+IR drop
+~~~~~~~
+
+The static IR drop limit of 3% per rail is shared as 2.0% in the engine and
+1.0% in the top, since their drops add.
+
+Cells
+~~~~~
+
+The estimate is 17,000 cells per engine and 11,000 in the top at
+``ORDER_LANES`` = 4, plus about 3,600 flops of reorder store in the top.
+The figures from the first synthesis, and the choice of ``ORDER_LANES``
+that they lead to, are in the synthesis run record.
+
+Floorplan
+---------
+
+Utilization is standard cells, taps and macros over the core, as OpenROAD
+reports it, and is 53% for each engine and for the top's own area (die
+less engines).
+
+Engine
+~~~~~~
+
+The engine is about 1,650 x 1,165 um. The four banks (784 x 191 um each)
+form two strips: ``u_bank_0`` and ``u_bank_1`` along the north edge,
+flipped so that their pins face south, and ``u_bank_2`` and ``u_bank_3``
+along the south edge with their pins facing north. The logic band between
+them holds the arbiter and the address registers near the middle of each
+macro, the capture flops and pixel select along the pin edges, and the DFT
+lanes beside the strips. The macros block Metal1 to Metal4, so only Metal5
+crosses them. The ports are in a band at the south end of the east edge,
+with the clock pin on the same edge.
+
+The engine routes on Metal1 to Metal5. Its grid is on Metal5 and
+TopMetal1, with supply pins on TopMetal1. Metal5 straps cross the SRAMs'
+Metal4 supply pins. The TopMetal1 straps are symmetric about the engine's
+vertical centre line, so that the mirrored copies stay on the top's pitch.
+
+Top
+~~~
+
+The top is about 3,750 x 2,450 um (3:2) before the outline is re-derived
+from the first synthesis. The engines sit in a 2 x 2 grid around a
+vertical spine of about 450 um. Since each engine's port band is at the
+south end of its east edge, ``u_engine_0`` stands in R0, ``u_engine_1`` in
+MY, ``u_engine_2`` in MX and ``u_engine_3`` in R180, and every port band
+faces the spine near the die's horizontal centre line. The spine holds the
+parser and dealer on its west side, the reorder store, merger and result
+FIFO on its east side, and the ``rd_clk`` stage. ``u_sum`` and ``u_sumsq``
+fit the spine only rotated (R90, 119 x 784 um). They stand side by side at
+the spine's south end beside the accumulator, clear of the port bands,
+and their Metal4 supply pins are reached from TopMetal1 straps.
+
+Plain channels of at most 50 um carry the frame bus from the west pins
+between ``u_engine_0`` and ``u_engine_2`` (132 nets on Metal3 and Metal5,
+about two thirds of the tracks), the results to the east pins between
+``u_engine_1`` and ``u_engine_3``, and the clock trunk along the south
+edge under ``u_engine_2``. The top routes up to TopMetal1, continues the
+engines' TopMetal1 straps across the die and leaves TopMetal2 to the chip.
+
+Clocks, resets and test
+-----------------------
+
+``clk`` and ``rd_clk`` are asynchronous. The only crossings are the result
+FIFO pointers, the count of records taken at the port, the flush handshake
+and the two reset synchronizers, each bounded by set_max_delay of one
+``clk`` period with the hold check removed.
+
+Clock gates (``ace_clock_gate`` on sg13g2_slgcp_1) gate the configuration
+registers, each engine's gather and DFT pipeline when idle, the load path
+and the accumulator. SRAMs, clock gates and synchronizers are behind
+wrappers. The file list chooses the kit: ``rtl/ihp`` or ``rtl/sky130``.
+
+Full scan covers both domains. Each engine has two chains, the top's
+``clk`` flops form chain 8 and its ``rd_clk`` flops chain 9. Chains are
+stitched by placement, never mix clocks and never end on a synchronizer's
+first stage. ``scan_mode`` forces the clock gates on and bypasses the reset
+synchronizers.

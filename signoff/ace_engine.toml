@@ -1,0 +1,24 @@
+include = "signoff/ace_engine.limits.toml"
+design = "designs/ace_engine.json"
+
+[files]
+synth = "build/ace_engine/synth.v"
+odb = "build/ace_engine/final.odb"
+gds = "build/ace_engine/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ace_engine_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ace_engine_shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by the flow after placement; the RTL ties scan_out low"

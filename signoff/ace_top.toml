@@ -1,0 +1,34 @@
+include = "signoff/ace_top.limits.toml"
+design = "designs/ace_top.json"
+patience = 4
+
+[files]
+synth = "build/ace_top/synth.v"
+odb = "build/ace_top/final.odb"
+gds = "build/ace_top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ace_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ace_top_shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "ace_engine"
+lef = "build/ace_engine/ace_engine.lef"
+gds = "build/ace_engine/final.gds"
+lib = { slow = "build/ace_engine/ace_engine_slow.lib", typical = "build/ace_engine/ace_engine_typ.lib", fast = "build/ace_engine/ace_engine_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by the flow after placement; the RTL ties the top's scan outputs low"
