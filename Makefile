@@ -56,3 +56,20 @@ early:
 views:
 	@echo "views: hand-off views are not built yet" >&2
 	@exit 1
+
+# FLOORPLAN AND SCAN TARGETS
+ENGINE_GP_ODB ?= build/flow/ci/work/results/ihp-sg13g2/ace_engine/base/3_3_place_gp.odb
+ENGINE_PLACED_ODB ?= build/flow/work/results/ihp-sg13g2/ace_engine/base/3_place.odb
+TOP_PLACED_ODB ?= build/flow/work/results/ihp-sg13g2/ace_top/base/3_place.odb
+
+.PHONY: check-floorplan-engine check-floorplan-placed
+
+check-floorplan-engine:
+	ACE_ODB=$(ENGINE_GP_ODB) ACE_LEVEL=ace_engine ACE_CONFIG=flow/ace_engine/config.mk \
+	    openroad -no_init -exit scripts/check_floorplan.tcl
+
+check-floorplan-placed:
+	ACE_ODB=$(ENGINE_PLACED_ODB) ACE_LEVEL=ace_engine ACE_CONFIG=flow/ace_engine/config.mk \
+	    openroad -no_init -exit scripts/check_floorplan.tcl
+	ACE_ODB=$(TOP_PLACED_ODB) ACE_LEVEL=ace_top ACE_CONFIG=flow/ace_top/config.mk \
+	    openroad -no_init -exit scripts/check_floorplan.tcl

@@ -145,7 +145,8 @@ which ``frame_last`` is high. Each beat carries at most one register write:
      - data
 
 All other bits are ignored, and so are writes to addresses not in the
-table. Writes take effect in beat order.
+table, including ``order[j]`` for j >= L. Writes take effect in beat
+order.
 
 .. list-table:: Configuration registers
    :header-rows: 1
@@ -213,7 +214,7 @@ to every frame that starts after the packet's last beat. Frames already
 received keep the configuration that they started with.
 
 A write to ``dump`` queues a dump of that bin behind every frame received
-before it; see `Dumps`_.
+before it, and takes the next sequence number at its beat; see `Dumps`_.
 
 Processing of a frame
 ---------------------
@@ -255,7 +256,8 @@ sample is then, with ``p(x, y)`` the pixel value::
     s  = (256 h0 + (h1 - h0) fy) >> 12
 
 a 12-bit value in counts with 4 fraction bits. The sample of a point
-outside the frame is 0.
+outside the frame is 0. X and Y never wrap: a point is inside or outside
+by its exact value.
 
 Ring results
 ~~~~~~~~~~~~
@@ -318,8 +320,8 @@ engines finish.
      - frame whose ``frame_last`` was not on its 1,024th beat
    * - ``[15:0]``
      - lost
-     - records lost to readout resets since the previous header, saturating
-       at 65,535
+     - records lost to readout resets since the last core reset, modulo
+       2^16
 
 Bits 35 and 28 to 16 are 0.
 
@@ -338,8 +340,8 @@ where a P(j) with j >= L is 0.
 Dump record
 ~~~~~~~~~~~
 
-The header (length 50) is followed by the 24 ring sums of the bin in ring
-order, the 24 sums of squares, and the count of frames.
+The header (length 50, length error 0) is followed by the 24 ring sums of
+the bin in ring order, the 24 sums of squares, and the count of frames.
 
 Dumps
 -----
@@ -414,9 +416,13 @@ words in the result FIFO, and the record being written into it, are lost.
 The merger completes that record without writing it, so that accumulation
 stays whole, and then merges nothing until the readout side is out of reset
 and the FIFO has been cleared. Frames and dumps back up to ``frame_ready``
-and none is dropped. The next header counts the lost records, which may
-include one whose last word was taken just before the reset. A dump among
-them is sent again, as described under `Dumps`_.
+and none is dropped. Every header carries the running count of lost records, so the host
+finds the records lost between two headers that it received as the
+difference of their counts, even when a header itself was lost. The count
+is an upper bound: it includes a record whose last word was taken just
+before the reset but not yet reported to the core, and a dump counts once
+for each time it is lost. A dump among the lost records is sent again, as
+described under `Dumps`_.
 
 Result FIFO reset
 ~~~~~~~~~~~~~~~~~

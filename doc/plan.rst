@@ -179,9 +179,11 @@ Engine
 ~~~~~~
 
 The engine is about 1,650 x 1,165 um. The four banks (784 x 191 um each)
-form two strips: ``u_bank_0`` and ``u_bank_1`` along the north edge,
-flipped so that their pins face south, and ``u_bank_2`` and ``u_bank_3``
-along the south edge with their pins facing north. The logic band between
+form two strips with their pins facing the logic band between them:
+``u_bank_0`` and ``u_bank_1`` along the north edge with their pins facing
+south, and ``u_bank_2`` and ``u_bank_3`` along the south edge with their
+pins facing north. The macro's signal pins lie on its bottom edge, so the
+north strip stands in R0 and the south strip is flipped (MX). The logic band between
 them holds the arbiter and the address registers near the middle of each
 macro, the capture flops and pixel select along the pin edges, and the DFT
 lanes beside the strips. The macros block Metal1 to Metal4, so only Metal5
