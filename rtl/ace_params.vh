@@ -2,6 +2,6 @@
 `ifndef ACE_PARAMS_VH
 `define ACE_PARAMS_VH
 
-`define ACE_ORDER_LANES 4
+`define ACE_ORDER_LANES 3
 
 `endif
