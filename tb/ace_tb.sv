@@ -197,8 +197,9 @@ module ace_tb;
     real         presented_ns = 0.0;
     int          presented_core_resets = 0;
     int          repeats_seen = 0;
+    int          run_lost = 0;            // lost field of the run's last header
     int          lost_checks = 0;
-    int          lost_unchecked = 0;
+    int          lost_counted = 0;
     int          zero_filled_records = 0;
     int          torn_records = 0;
 
@@ -747,12 +748,15 @@ module ace_tb;
         int  global_index;
         int  resets;
         int  lost;
+        int  lost_step;
         int  lost_min;
         int  lost_extra;
+        int  run_resets;
+        int  missed;
+        bit  just_taken;
         bit  old;
         bit  switched;
         bit  repeat_flag;
-        bit  checkable;
 
         header = presented_data;
         latest = presented_core_resets - 1;
@@ -780,6 +784,7 @@ module ace_tb;
             last_complete = -1;
             torn_index = -1;
             run_seen_header = 0;
+            run_lost = 0;
             switched = 1;
         end
 
@@ -790,6 +795,7 @@ module ace_tb;
         global_index = segment_first_record[seg] + number;
         want = expected[record_line[global_index]][63:0];
         mask = '1;
+        mask[15:0] = '0;
         resets = resets_since_header;
         repeat_flag = header[30];
         lost = int'(header[15:0]);
@@ -799,7 +805,6 @@ module ace_tb;
                 fail($sformatf("record %h out of order, expected sequence %0d", header, next_index));
         end else begin
             // Header after a readout reset
-            mask[15:0] = '0;
             mask[30] = 1'b0;
             // The abort flag belongs to the first header written after the core reset, which
             // the readout reset may have taken away, so it is not judged on a repeat of it.
@@ -811,40 +816,46 @@ module ace_tb;
                     fail($sformatf("record %h out of order after a readout reset", header));
                 if (resets == 1 && torn_index != number && first_reset_ns - last_complete_ns > LOSS_WINDOW)
                     fail("dump sent again although it was taken well before the readout reset");
-                lost_min = 1;
-                lost_extra = resets - 1;
             end else begin
                 for (int l = accounted; l < number; l++)
                     if (record_kind[segment_first_record[seg] + l] == 2)
                         fail($sformatf("dump record %0d lost and not sent again", l));
                 if (record_kind[global_index] == 2 && number == torn_index && !repeat_flag)
                     fail("dump record cut by a readout reset came again without the repeat flag");
-                lost_min = (number - accounted) + (repeat_flag ? 1 : 0);
-                if (resets == 1)
-                    lost_extra = (last_complete >= 0 && last_complete == accounted - 1 &&
-                                  record_kind[segment_first_record[seg] + last_complete] == 1 &&
-                                  first_reset_ns - last_complete_ns <= LOSS_WINDOW) ? 1 : 0;
-                else
-                    lost_extra = resets;
-            end
-
-            // The lost count is judged only within one run and after readout resets alone.
-            if (!switched)
-                checkable = (header_core_resets == presented_core_resets);
-            else
-                checkable = !old && first_reset_ns > core_release_ns[run] && core_release_ns[run] >= 0.0;
-            if (checkable) begin
-                lost_checks++;
-                if (lost < lost_min || lost > lost_min + lost_extra)
-                    fail($sformatf("lost count %0d in header %h, expected %0d to %0d", lost, header,
-                                   lost_min, lost_min + lost_extra));
-            end else begin
-                lost_unchecked++;
             end
         end
 
         if ((header & mask) !== (want & mask))
             fail($sformatf("header %h, expected %h (mask %h)", header, want, mask));
+
+        // Lost count against the run's last header
+        // The first header of a run is judged against a count of 0, with every readout reset
+        // released after the run's core reset was asserted.
+        if (switched) begin
+            run_resets = 0;
+            for (int i = 0; i < readout_resets_seen; i++)
+                if (readout_release_ns[i] < 0.0 || readout_release_ns[i] > core_assert_ns[run]) run_resets++;
+        end else begin
+            run_resets = resets;
+        end
+
+        // Every missed record counts once, and a repeat at least once. A dump can be counted
+        // again at each later reset, and a frame completed just before the first reset can be
+        // counted although it was received.
+        missed = (number > accounted) ? number - accounted : 0;
+        just_taken = run_resets > 0 && last_complete >= 0 && last_complete == accounted - 1 &&
+                     record_kind[segment_first_record[seg] + last_complete] == 1 &&
+                     first_reset_ns - last_complete_ns <= LOSS_WINDOW;
+        lost_min = missed + (repeat_flag ? 1 : 0);
+        lost_extra = (repeat_flag ? run_resets - 1 : 0) + (just_taken ? 1 : 0);
+        lost_step = (lost - run_lost + 65536) % 65536;
+        lost_checks++;
+        if (lost_step < lost_min || lost_step > lost_min + lost_extra)
+            fail($sformatf("lost count %0d in header %h after %0d, so %0d records lost, expected %0d to %0d",
+                           lost, header, run_lost, lost_step, lost_min, lost_min + lost_extra));
+        lost_counted += lost_step;
+        run_lost = lost;
+
         if (presented_last !== 1'b0) fail("result_last high on a header");
 
         if (trace)
@@ -1168,6 +1179,7 @@ module ace_tb;
         int  covered_high [];
         int  covered_low [];
         int  frame_length;
+        int  longest;
         int  frame_index;
         int  dump_index;
         int  first;
@@ -1178,11 +1190,16 @@ module ace_tb;
         int  one;
 
         frame_length = 0;
-        for (int r = 0; r < record_count; r++)
+        longest = 0;
+        for (int r = 0; r < record_count; r++) begin
             if (record_kind[r] == 1) frame_length = record_length[r];
+            if (record_length[r] > longest) longest = record_length[r];
+        end
         if (frame_length == 0) fail("no frame record in the case");
-        covered_high = new[frame_length];
-        covered_low = new[frame_length];
+
+        // With three order lanes a dump record is longer than a frame record.
+        covered_high = new[longest];
+        covered_low = new[longest];
 
         frame_index = 0;
         dump_index = 0;
@@ -1243,13 +1260,13 @@ module ace_tb;
 
         both = 0;
         one = 0;
-        for (int k = 0; k < frame_length; k++) begin
+        for (int k = 0; k < longest; k++) begin
             if (covered_high[k] > 0 && covered_low[k] > 0) both++;
             else if (covered_high[k] > 0 || covered_low[k] > 0) one++;
         end
         $display("core resets at record words: %0d positions in both modes, %0d in one, of %0d",
-                 both, one, frame_length);
-        for (int k = 0; k < frame_length; k++)
+                 both, one, longest);
+        for (int k = 0; k < longest; k++)
             if ((k < 50 && (covered_high[k] == 0 || covered_low[k] == 0)) ||
                 (covered_high[k] == 0 && covered_low[k] == 0))
                 fail($sformatf("word position %0d of a record got no core reset in some mode", k));
@@ -1372,11 +1389,11 @@ module ace_tb;
         readout_reset(3);
         readout_treatments_done++;
 
-        // during frame record output, long enough to back the frames up
+        // during frame record output, 13 words before its end, long enough to back the frames up
         hit = 0;
         while (!segments_finished && !hit) begin
             rd_poll();
-            hit = in_record && record_kind[current_record] == 1 && position == 60;
+            hit = in_record && record_kind[current_record] == 1 && position == record_length[current_record] - 13;
         end
         if (segments_finished) return;
         readout_reset(40);
@@ -1530,8 +1547,8 @@ module ace_tb;
                 run_segments_clean();
                 segments_finished = 1;
                 wait (side_done);
-                $display("readout resets on dump records: %0d, repeats %0d, lost counts judged %0d",
-                         dump_schedule_done, repeats_seen, lost_checks);
+                $display("readout resets on dump records: %0d, repeats %0d, lost counts judged %0d, records counted lost %0d",
+                         dump_schedule_done, repeats_seen, lost_checks, lost_counted);
                 if (dump_schedule_done < 100)
                     fail($sformatf("readout resets reached only %0d of 100 dump word positions",
                                    dump_schedule_done));
@@ -1544,16 +1561,16 @@ module ace_tb;
                 run_segments_clean();
                 segments_finished = 1;
                 wait (side_done);
-                $display("readout resets in traffic: %0d, repeats %0d, torn records %0d, lost counts judged %0d",
-                         readout_treatments_done, repeats_seen, torn_records, lost_checks);
+                $display("readout resets in traffic: %0d, repeats %0d, torn records %0d, lost counts judged %0d, records counted lost %0d",
+                         readout_treatments_done, repeats_seen, torn_records, lost_checks, lost_counted);
                 if (readout_treatments_done < 6)
                     fail($sformatf("only %0d of 6 readout resets in traffic were applied",
                                    readout_treatments_done));
             end
             "reset_min": begin
                 reset_min_test();
-                $display("reset sweep steps %0d, records cut %0d, zero filled %0d, lost counts judged %0d, not judged %0d",
-                         sweep_count, torn_records, zero_filled_records, lost_checks, lost_unchecked);
+                $display("reset sweep steps %0d, records cut %0d, zero filled %0d, lost counts judged %0d, records counted lost %0d",
+                         sweep_count, torn_records, zero_filled_records, lost_checks, lost_counted);
             end
             default: run_segments_clean();
         endcase
