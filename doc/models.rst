@@ -312,6 +312,14 @@ Lost count above the records missed.
   checked. The host must treat the lost count as an upper bound, and the
   specification should say so.
 
+Both lost-count cases are now settled in the specification: every header
+carries the running count of lost records since the last core reset, and
+the host takes the difference between two headers that it received, so a
+lost header loses nothing, and the count is stated to be an upper bound.
+The model still keeps the count until its header is known taken, which
+gives the host the same differences as long as a header known taken is a
+header received; it was not rerun with the running count itself.
+
 Word reuse judged at arrival.
   With ``REUSE_AT_ARRIVAL`` set, the arbiter model fails "reused words are
   not the ones captured" after nine cycles. Port B's last read was
