@@ -31,7 +31,7 @@
   "model": "model/ace_model.py",
   "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist"],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/ace_engine/config.mk", "sdc": ["constraints/ace_engine_func.sdc"]},
+  "flow": {"config": "flow/ace_engine/config.mk", "sdc": ["constraints/ace_engine.sdc"]},
   "goal": {"figure": "cells", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

@@ -43,7 +43,7 @@
   "model": "model/ace_model.py",
   "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist", "ace_engine"],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/ace_top/config.mk", "sdc": ["constraints/ace_top_func.sdc"]},
+  "flow": {"config": "flow/ace_top/config.mk", "sdc": ["constraints/ace_top.sdc"]},
   "goal": {"figure": "bench_frame_cycles", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

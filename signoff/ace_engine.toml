@@ -8,11 +8,11 @@ gds = "build/ace_engine/final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/ace_engine_func.sdc"]
+sdc = ["constraints/ace_engine.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/ace_engine_shift.sdc"]
+sdc = ["constraints/ace_engine.sdc"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"

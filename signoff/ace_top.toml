@@ -9,11 +9,11 @@ gds = "build/ace_top/final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/ace_top_func.sdc"]
+sdc = ["constraints/ace_top.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/ace_top_shift.sdc"]
+sdc = ["constraints/ace_top.sdc"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
