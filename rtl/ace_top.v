@@ -403,10 +403,13 @@ module ace_top (
     wire         read_reset_flag;
     wire         read_reset_core;
 
+    // The FIFO entries are gated by scan_mode alone and keep their words through a
+    // core reset. The readout side reads them until the flush request has crossed
+    // over, and they have no reset that an open gate would help.
     ace_result_write u_result_write (
         .clk           (clk),
         .rst_n         (core_rst_n),
-        .scan_mode     (core_gate_open),
+        .scan_mode     (scan_mode),
         .word_valid    (word_valid),
         .word_data     (word_data),
         .word_last     (word_last),
