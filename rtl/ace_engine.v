@@ -30,6 +30,9 @@ module ace_engine (
     wire scan_unused = scan_en | (|scan_in);
     /* verilator lint_on UNUSEDSIGNAL */
 
+    // Clock gates are held open during reset so that every gated register also clears when its reset is already low at power-up.
+    wire gate_open = scan_mode | ~rst_n;
+
     // CONFIGURATION
     wire                     gather_start;
     wire                     t_rotate;
@@ -44,7 +47,7 @@ module ace_engine (
     ace_config_regs u_config (
         .clk            (clk),
         .rst_n          (rst_n),
-        .scan_mode      (scan_mode),
+        .scan_mode      (gate_open),
         .cfg_valid      (cfg_valid),
         .cfg_data       (cfg_data),
         .gather_start   (gather_start),
@@ -70,7 +73,7 @@ module ace_engine (
     ace_ring_transform u_transform (
         .clk            (clk),
         .rst_n          (rst_n),
-        .scan_mode      (scan_mode),
+        .scan_mode      (gate_open),
         .geometry_ready (geometry_ready),
         .radius_head    (radius_head),
         .t_head         (t_head),
@@ -111,7 +114,7 @@ module ace_engine (
     ) u_coord_a (
         .clk         (clk),
         .rst_n       (rst_n),
-        .scan_mode   (scan_mode),
+        .scan_mode   (gate_open),
         .offer       (offer_a),
         .next_rt     (next_rt),
         .next_triple (next_triple),
@@ -135,7 +138,7 @@ module ace_engine (
     ) u_coord_b (
         .clk         (clk),
         .rst_n       (rst_n),
-        .scan_mode   (scan_mode),
+        .scan_mode   (gate_open),
         .offer       (offer_b),
         .next_rt     (next_rt),
         .next_triple (next_triple),
@@ -278,7 +281,7 @@ module ace_engine (
     ace_bank_control u_bank_control (
         .clk           (clk),
         .rst_n         (rst_n),
-        .scan_mode     (scan_mode),
+        .scan_mode     (gate_open),
         .load_valid    (load_valid),
         .load_ready    (load_ready),
         .load_data     (load_data),
@@ -354,7 +357,7 @@ module ace_engine (
     ) u_port_a (
         .clk           (clk),
         .rst_n         (rst_n),
-        .scan_mode     (scan_mode),
+        .scan_mode     (gate_open),
         .gather_active (gather_active),
         .grant_valid   (grant_valid_a),
         .grant_claim   (grant_claim_a),
@@ -380,7 +383,7 @@ module ace_engine (
     ) u_port_b (
         .clk           (clk),
         .rst_n         (rst_n),
-        .scan_mode     (scan_mode),
+        .scan_mode     (gate_open),
         .gather_active (gather_active),
         .grant_valid   (grant_valid_b),
         .grant_claim   (grant_claim_b),
@@ -412,7 +415,7 @@ module ace_engine (
     ace_ring_combine u_combine (
         .clk            (clk),
         .rst_n          (rst_n),
-        .scan_mode      (scan_mode),
+        .scan_mode      (gate_open),
         .sum_s_a        (sum_s_a),
         .sum_re_a       (sum_re_a),
         .sum_im_a       (sum_im_a),
@@ -437,7 +440,7 @@ module ace_engine (
     ace_record_buffer u_records (
         .clk          (clk),
         .rst_n        (rst_n),
-        .scan_mode    (scan_mode),
+        .scan_mode    (gate_open),
         .record_start (record_start),
         .record_sum   (record_sum),
         .record_ring  (record_ring),

@@ -41,58 +41,68 @@ module ace_dft_lane #(
         .magnitude (sin_magnitude)
     );
 
-    reg        cos_sign;
-    reg [10:0] cos_factor;
-    reg        sin_sign;
-    reg [10:0] sin_factor;
+    reg signed [11:0] cos_factor;
+    reg signed [11:0] sin_factor;
 
     always @(posedge pipe_clk) begin
-        cos_sign <= cos_negative;
-        cos_factor <= cos_magnitude;
-        sin_sign <= sin_negative;
-        sin_factor <= sin_magnitude;
+        cos_factor <= cos_negative ? -$signed({1'b0, cos_magnitude}) : $signed({1'b0, cos_magnitude});
+        sin_factor <= sin_negative ? -$signed({1'b0, sin_magnitude}) : $signed({1'b0, sin_magnitude});
+    end
+
+    // PARTIAL PRODUCTS
+    // Each factor is split at bit 6 into an unsigned low part and a signed
+    // high part, so that both multiplies and the sum that joins them fit a
+    // cycle each.
+    wire signed [12:0] sample_value = $signed({1'b0, sample});
+
+    reg        [17:0] re_low;
+    reg        [16:0] re_high;
+    reg        [17:0] im_low;
+    reg        [16:0] im_high;
+
+    always @(posedge pipe_clk) begin
+        re_low <= sample * cos_factor[5:0];
+        re_high <= sample_value * $signed(cos_factor[11:6]);
+        im_low <= sample * sin_factor[5:0];
+        im_high <= sample_value * $signed(sin_factor[11:6]);
     end
 
     // PRODUCTS
-    // Magnitudes are multiplied unsigned and the sign is applied in the sum.
     reg        fresh;
-    reg        re_sign;
-    reg [21:0] re_term;
-    reg        im_sign;
-    reg [21:0] im_term;
+    reg [22:0] re_term;
+    reg [22:0] im_term;
 
     always @(posedge pipe_clk) begin
         fresh <= fresh_next;
-        re_sign <= cos_sign;
-        re_term <= sample * cos_factor;
-        im_sign <= sin_sign;
-        im_term <= sample * sin_factor;
+        re_term <= {re_high, 6'd0} + {5'd0, re_low};
+        im_term <= {im_high, 6'd0} + {5'd0, im_low};
     end
 
     // PARTIAL SUMS
     // A port adds 64 samples of at most 4095 * 1024, which fits 29 bits.
-    // Above the 22 product bits the addend is all sign, so the top seven
+    // Above the 23 product bits the addend is all sign, so the top six
     // bits only step by -1, 0 or +1 and are selected by the low carry.
+    // The first sample of a ring is selected after the adder, which keeps
+    // the wide fan-out of fresh off the carry path.
     function [28:0] accumulate;
         input [28:0] base;
-        input [21:0] term;
-        input        negative;
-        reg   [22:0] low;
-        reg   [6:0]  high;
+        input [22:0] term;
+        reg   [23:0] low;
+        reg   [5:0]  high;
         begin
-            low = {1'b0, base[21:0]} + {1'b0, term ^ {22{negative}}} + {22'd0, negative};
-            case ({negative, low[22]})
-                2'b01:   high = base[28:22] + 7'd1;
-                2'b10:   high = base[28:22] - 7'd1;
-                default: high = base[28:22];
+            low = {1'b0, base[22:0]} + {1'b0, term};
+            case ({term[22], low[23]})
+                2'b01:   high = base[28:23] + 6'd1;
+                2'b10:   high = base[28:23] - 6'd1;
+                default: high = base[28:23];
             endcase
-            accumulate = {high, low[21:0]};
+            accumulate = {high, low[22:0]};
         end
     endfunction
 
     always @(posedge pipe_clk) begin
-        sum_re <= accumulate(fresh ? 29'd0 : sum_re, re_term, re_sign);
-        sum_im <= accumulate(fresh ? 29'd0 : sum_im, im_term, im_sign);
+        sum_re <= fresh ? {{6{re_term[22]}}, re_term} : accumulate(sum_re, re_term);
+        sum_im <= fresh ? {{6{im_term[22]}}, im_term} : accumulate(sum_im, im_term);
     end
 
 endmodule

@@ -30,23 +30,23 @@ module ace_gather_port #(
     localparam ORDER_LANES = `ACE_ORDER_LANES;
 
     // STAGE CONTROL
-    reg [8:1] valid;
-    reg [8:1] first;
-    reg [8:1] last;
+    reg [9:1] valid;
+    reg [9:1] first;
+    reg [9:1] last;
     reg [3:0] read_1;
     reg [3:0] read_2;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            valid <= 8'd0;
-            first <= 8'd0;
-            last <= 8'd0;
+            valid <= 9'd0;
+            first <= 9'd0;
+            last <= 9'd0;
             read_1 <= 4'b0000;
             read_2 <= 4'b0000;
         end else begin
-            valid <= {valid[7:1], grant_valid};
-            first <= {first[7:1], grant_valid & grant_first};
-            last <= {last[7:1], grant_valid & grant_last};
+            valid <= {valid[8:1], grant_valid};
+            first <= {first[8:1], grant_valid & grant_first};
+            last <= {last[8:1], grant_valid & grant_last};
             read_1 <= grant_claim;
             read_2 <= read_1;
         end
@@ -172,35 +172,44 @@ module ace_gather_port #(
     end
 
     // VERTICAL BLEND
-    // The product with fy gets a stage of its own, and the sum the next one.
-    wire signed [8:0]  fy_signed     = $signed({1'b0, fy_5});
-    wire signed [23:0] vertical_term = $signed(vertical_delta) * fy_signed;
+    // The product with fy is split at its middle bit into two registered
+    // halves, and the next stage adds both halves to h0.
+    wire signed [4:0]  fy_low    = $signed({1'b0, fy_5[3:0]});
+    wire signed [4:0]  fy_high   = $signed({1'b0, fy_5[7:4]});
+    wire signed [20:0] low_term  = $signed(vertical_delta) * fy_low;
+    wire signed [19:0] high_term = $signed(vertical_delta) * fy_high;
 
     reg [15:0] h0_6;
-    reg [23:0] vertical_6;
+    reg [20:0] vertical_low;
+    reg [19:0] vertical_high;
 
     always @(posedge pipe_clk) begin
         h0_6 <= h0;
-        vertical_6 <= vertical_term;
+        vertical_low <= low_term;
+        vertical_high <= high_term;
     end
 
     /* verilator lint_off UNUSEDSIGNAL */
-    wire [23:0] blend = {h0_6, 8'd0} + vertical_6;
+    wire [23:0] blend = {h0_6, 8'd0} + {{3{vertical_low[20]}}, vertical_low} + {vertical_high, 4'd0};
     /* verilator lint_on UNUSEDSIGNAL */
 
     // Points outside the frame, and empty slots, leave a zero sample, so
     // the sums below may run on every cycle of the gated clock.
     reg [11:0] sample_7;
     reg [11:0] sample_8;
+    reg [11:0] sample_9;
 
     always @(posedge pipe_clk) begin
         sample_7 <= (valid[6] & inside_6) ? blend[23:12] : 12'd0;
         sample_8 <= sample_7;
+        sample_9 <= sample_8;
     end
 
     // ORDER LANES
-    wire fresh = valid[8] & first[8];
-    wire fresh_next = valid[7] & first[7];
+    // The lanes take three stages from the sample to their sums, and the
+    // sample sum is delayed to finish with them.
+    wire fresh = valid[9] & first[9];
+    wire fresh_next = valid[8] & first[8];
 
     genvar lane;
     generate
@@ -221,7 +230,7 @@ module ace_gather_port #(
 
     // SAMPLE SUM
     always @(posedge pipe_clk)
-        sum_s <= (fresh ? 18'd0 : sum_s) + {6'd0, sample_8};
+        sum_s <= (fresh ? 18'd0 : sum_s) + {6'd0, sample_9};
 
     // HAND-OFF
     // A new ring may start in the cycle of the hand-off, never before it,
@@ -231,7 +240,7 @@ module ace_gather_port #(
             pending <= 1'b0;
             pending_ring <= 5'd0;
         end else begin
-            if (valid[8] & last[8])
+            if (valid[9] & last[9])
                 pending <= 1'b1;
             else if (hand_off)
                 pending <= 1'b0;
