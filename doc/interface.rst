@@ -400,7 +400,9 @@ Core reset alone
 ``rst_n`` clears every register of the ``clk`` domain: the pending
 configuration returns to its reset values, the engines drop their frames,
 and sequence numbers start again at 0. ``frame_ready`` is low during the
-reset and for 256 cycles after it, while both sum memories are cleared. The
+reset and while both sum memories are cleared (256 cycles), and rises with
+the 260th rising edge of ``clk`` after ``rst_n`` is released, or with the
+261st when the release falls in the reset synchronizer's setup window. The
 result FIFO is emptied, and the readout side is told through a handshake
 (see `Result FIFO reset`_). The readout port keeps running: a record of
 which some words have already been presented is completed with words of
@@ -436,8 +438,8 @@ withdraws the acknowledge, and each side waits two cycles of its own clock
 before it uses the other's pointer again. Only then does the core side
 write and the readout side read.
 
-Start-up after a reset takes at most 300 ``clk`` cycles and 12 ``rd_clk``
-cycles once both clocks run.
+After a core reset the readout port resumes within 300 ``clk`` cycles
+and 12 ``rd_clk`` cycles once both clocks run.
 
 Scan
 ----
