@@ -400,9 +400,10 @@ Core reset alone
 ``rst_n`` clears every register of the ``clk`` domain: the pending
 configuration returns to its reset values, the engines drop their frames,
 and sequence numbers start again at 0. ``frame_ready`` is low during the
-reset and while both sum memories are cleared (256 cycles), and rises with
-the 260th rising edge of ``clk`` after ``rst_n`` is released, or with the
-261st when the release falls in the reset synchronizer's setup window. The
+reset and while both sum memories are cleared (256 cycles). It rises
+after the 259th rising edge of ``clk`` that follows the release of
+``rst_n``, so the first beat transfers on the 260th edge, or on the 261st
+when the release falls in the reset synchronizer's setup window. The
 result FIFO is emptied, and the readout side is told through a handshake
 (see `Result FIFO reset`_). The readout port keeps running: a record of
 which some words have already been presented is completed with words of

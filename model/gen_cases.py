@@ -222,6 +222,14 @@ def case_config():
 def case_stalls():
     commands = [frame_command(i) for i in range(8)]
     commands += packet([(ADDR_DUMP, 0)])
+    commands.append(segment_command())
+
+    # The testbench holds result_ready low in this segment, so the first frame and fifteen dumps
+    # fill the sixteen-entry token queue and a later frame's last beat waits at frame_ready.
+    commands.append(frame_command(9))
+    commands += packet([(ADDR_DUMP, b % 8) for b in range(15)])
+    commands += [frame_command(i) for i in (10, 13, 2)]
+    commands += packet([(ADDR_DUMP, 0)])
     return commands + [end_command()]
 
 

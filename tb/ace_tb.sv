@@ -13,6 +13,9 @@ module ace_tb;
     localparam int  FRAME_BEATS        = 1024;
     localparam int  RINGS              = 24;
     localparam int  CLEAR_CYCLES       = 256;
+    localparam int  READY_EDGE         = 260;
+    localparam real SETUP_WINDOW       = 1.0;
+    localparam int  BACKLOG_CYCLES     = 2000;
     localparam real STARTUP_CLK        = 300.0;
     localparam real STARTUP_RD         = 12.0;
     localparam real RD_PERIOD          = 16.0;
@@ -202,12 +205,14 @@ module ace_tb;
     int          lost_counted = 0;
     int          zero_filled_records = 0;
     int          torn_records = 0;
+    int          run_records = 0;         // records of the run received whole
 
     // READY CONTROL STATE
     int  ready_mode = READY_ALWAYS;
     int  ready_stall_left = 0;
     int  stall_cycles = 0;
     bit  hold_armed = 0;
+    bit  backlog_hold = 0;
     bit  hold_active = 0;
     int  hold_run = 0;
     int  hold_position = 0;
@@ -218,6 +223,9 @@ module ace_tb;
     bit  startup_pending = 0;
     real startup_deadline = 0.0;
     int  input_stalled_cycles = 0;
+    int  startup_alone = 0;              // core resets with the readout side running
+    int  startup_timed = 0;
+    int  startup_untimed = 0;
 
     // FAILURE
     task automatic fail(input string reason);
@@ -424,6 +432,71 @@ module ace_tb;
                 else if ($realtime > startup_deadline)
                     fail("frame_ready still low after the start-up time of a reset");
             end
+        end
+    end
+
+    // CORE START-UP EDGE
+    function automatic bit readout_reset_between(input real from_ns, input real to_ns);
+        for (int i = 0; i < readout_resets; i++)
+            if (readout_assert_ns[i] <= to_ns && (readout_release_ns[i] < 0.0 || readout_release_ns[i] >= from_ns))
+                return 1;
+        return 0;
+    endfunction
+
+    // The rise is timed only at a core reset during which the readout side kept running and
+    // frame_valid stayed high, and it is judged as the first clk edge at which a beat can be
+    // taken. A release that coincides with a clk edge is a race in a zero-delay simulation, so
+    // it is left untimed.
+    initial begin : startup_timer
+        int  index;
+        int  edges;
+        int  ready_edge;
+        real since_edge;
+        real to_edge;
+        bit  ready_seen;
+        bit  held;
+        bit  cut;
+
+        wait (setup_done);
+        forever begin
+            @(posedge rst_n);
+            index = core_resets - 1;
+            if (index < 0 || core_release_ns[index] != $realtime) continue;
+            since_edge = $realtime - clk_edge_ns;
+            to_edge = clk_edge_ns + clk_period - $realtime;
+            edges = 0;
+            ready_edge = 0;
+            ready_seen = frame_ready === 1'b1;
+            held = 1;
+            cut = 0;
+            while (ready_edge == 0 && edges <= READY_EDGE) begin
+                @(posedge clk or negedge rst_n);
+                if (!rst_n) begin
+                    cut = 1;
+                    break;
+                end
+                edges++;
+                if (frame_valid !== 1'b1) held = 0;
+                if (ready_seen) ready_edge = edges;
+                #(0.3);
+                ready_seen = frame_ready === 1'b1;
+            end
+
+            if (cut || readout_reset_between(core_assert_ns[index], $realtime)) continue;
+            startup_alone++;
+            if (!held || since_edge < 0.05 || to_edge < 0.05) begin
+                startup_untimed++;
+                continue;
+            end
+            startup_timed++;
+            if (trace)
+                $display("[%0.3f] frame_ready high at clk edge %0d after the release at %0.3f ns", $realtime,
+                         ready_edge, core_release_ns[index]);
+            if (ready_edge == 0)
+                fail($sformatf("frame_ready still low at clk edge %0d after a core reset", edges));
+            if (!(ready_edge == READY_EDGE || (ready_edge == READY_EDGE + 1 && to_edge < SETUP_WINDOW)))
+                fail($sformatf("frame_ready high at clk edge %0d after a core reset released %0.3f ns before an edge, not at %0d",
+                               ready_edge, to_edge, READY_EDGE));
         end
     end
 
@@ -785,6 +858,7 @@ module ace_tb;
             torn_index = -1;
             run_seen_header = 0;
             run_lost = 0;
+            run_records = 0;
             switched = 1;
         end
 
@@ -909,6 +983,7 @@ module ace_tb;
             last_complete_ns = $realtime;
             if (current_index + 1 > accounted) accounted = current_index + 1;
             complete_serial++;
+            if (!zero_ok) run_records++;
             if (trace) $display("[%0.3f] record %0d complete", $realtime, current_index);
             if (!zero_ok) record_end_ns[current_run * 65536 + current_index] = $realtime;
         end
@@ -998,7 +1073,7 @@ module ace_tb;
                 if (ready_mode == READY_STALLS && ready_stall_left == 0) stall_at_boundary(first_stall_done);
             end
 
-            if (hold_armed && hold_active) begin
+            if ((hold_armed && hold_active) || backlog_hold) begin
                 ready_next = 0;
             end else if (ready_stall_left > 0) begin
                 ready_stall_left--;
@@ -1475,6 +1550,39 @@ module ace_tb;
         end
     endtask
 
+    // BACKLOG AT FRAME_READY
+    // result_ready is held low from the core reset that starts the segment until frame_ready
+    // has held a beat back for BACKLOG_CYCLES cycles in a row after the first frame.
+    task automatic backlog_segment(input int segment);
+        int  run;
+        int  held;
+        int  longest;
+        real hold_ns;
+
+        backlog_hold = 1;
+        core_reset(draw_range(RNG_RESET, 2, 6), segment);
+        run = core_resets - 1;
+        hold_ns = core_assert_ns[run];
+        held = 0;
+        longest = 0;
+        while (longest < BACKLOG_CYCLES && !(driver_idle && driver_run == run)) begin
+            clk_poll();
+            if (frames_ended > 0 && frame_valid && !frame_ready) held++;
+            else held = 0;
+            if (held > longest) longest = held;
+        end
+        backlog_hold = 0;
+        $display("backlog in segment %0d: frame_ready held a beat back for %0d clk cycles, result_ready low for %0.0f ns",
+                 segment, longest, $realtime - hold_ns);
+        if (longest < BACKLOG_CYCLES)
+            fail($sformatf("frame_ready held the input back for only %0d cycles while result_ready was low", longest));
+
+        wait_run_done(run);
+        if (run_records != segment_records[segment])
+            fail($sformatf("segment %0d: %0d records received whole, %0d sent", segment, run_records,
+                           segment_records[segment]));
+    endtask
+
     // Readout resets run beside the segments in the dumps and reset_readout tests.
     bit side_start = 0;
     bit side_done = 0;
@@ -1572,6 +1680,10 @@ module ace_tb;
                 $display("reset sweep steps %0d, records cut %0d, zero filled %0d, lost counts judged %0d, records counted lost %0d",
                          sweep_count, torn_records, zero_filled_records, lost_checks, lost_counted);
             end
+            "stalls": begin
+                wait_run_done(0);
+                for (int s = 1; s < segment_count; s++) backlog_segment(s);
+            end
             default: run_segments_clean();
         endcase
 
@@ -1586,6 +1698,12 @@ module ace_tb;
         if (test_name == "stalls") begin
             $display("input held back for %0d clk cycles", input_stalled_cycles);
             if (input_stalled_cycles == 0) fail("the result stalls never reached frame_ready");
+        end
+
+        if (startup_alone > 0) begin
+            $display("core start-up timed at %0d of %0d resets with the readout side running, %0d untimed",
+                     startup_timed, startup_alone, startup_untimed);
+            if (startup_timed == 0) fail("no core start-up was timed");
         end
 
         if (test_name == "workload") report_figures(16);
