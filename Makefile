@@ -49,6 +49,9 @@ bench:
 # FLOW
 include flow/Makefile.inc
 
+# PORT CHECKS
+include port/Makefile.inc
+
 early:
 	signoff run signoff/ace_engine.toml --early build/ace_engine/placed.odb
 	signoff run signoff/ace_top.toml --early build/ace_top/placed.odb
