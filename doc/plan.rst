@@ -146,13 +146,17 @@ Port budgets
 The frame stream has 3.9 ns in and out, the readout stream 6.4 ns each way
 and the scan ports 40% of the shift period, all against the mean clock
 arrival at the registers. Every top input is captured in a flop and every
-output is driven by one. The engine ports connect to top registers in the
-spine over up to 1.5 mm of buffered wire, about 1.5 ns at the slow corner.
-An engine input therefore gets 4.3 ns of the period outside the engine
-(top flop clock to output, wire and skew), and an engine output leaves
-4.3 ns for the wire and the top's capture flop, which leaves the engine
-itself about 4 ns each way after uncertainty. Both ends register these
-signals, so the budgets hold with margin.
+output is driven by one.
+
+The engine ports connect to top registers in the spine over up to 1.5 mm
+of wire. Clock to output of an sg13g2_dfrbpq_1 and three sg13g2_buf_4
+repeaters reach the far pin after 1.58 ns at the slow corner with derates,
+and 0.4 ns is kept for the top's clock arriving apart from the engine's
+mean, so an engine input gets an input delay of 2.0 ns. An engine output
+sees the same wire without the launch (1.03 ns), the top flop's setup
+(0.24 ns) and the same 0.4 ns, so its output delay is 1.7 ns. Both ends
+register these signals, which leaves the engine most of the period on
+each side.
 
 IR drop
 ~~~~~~~

@@ -22,3 +22,11 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by the flow after placement; the RTL ties scan_out low"
+
+# Engine port budgets, derived from the top's flops and wires in the constraints
+[[timing.port]]
+name = ["*"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 1.7]
+driver = "sg13g2_buf_4"
+load_ff = 10.0
