@@ -292,8 +292,8 @@ module ace_top (
     wire [7:0]  dump_address;
     wire        wipe_start;
     wire        wipe_busy;
-    wire [63:0] sum_rdata;
-    wire [63:0] square_rdata;
+    wire [63:0] sum_captured;
+    wire [63:0] square_captured;
 
     ace_merger u_merger (
         .clk              (clk),
@@ -331,13 +331,15 @@ module ace_top (
         .accumulator_busy (accumulator_busy),
         .dump_read        (dump_read),
         .dump_address     (dump_address),
-        .sum_rdata        (sum_rdata),
-        .square_rdata     (square_rdata),
+        .sum_captured     (sum_captured),
+        .square_captured  (square_captured),
         .wipe_start       (wipe_start),
         .wipe_busy        (wipe_busy)
     );
 
     // SUM MEMORIES
+    wire [63:0] sum_rdata;
+    wire [63:0] square_rdata;
     wire        sum_enable;
     wire        square_enable;
     wire        memory_write;
@@ -346,28 +348,30 @@ module ace_top (
     wire [63:0] square_wdata;
 
     ace_accumulator u_accumulator (
-        .clk            (clk),
-        .rst_n          (core_rst_n),
-        .scan_mode      (core_gate_open),
-        .accumulate     (word_valid & word_accumulate),
-        .count          (word_valid & word_count),
-        .address        (word_address),
-        .ring_sum       (word_data[18:0]),
-        .busy           (accumulator_busy),
-        .dump_read      (dump_read),
-        .dump_address   (dump_address),
-        .wipe_start     (wipe_start),
-        .wipe_bin       (token_bin),
-        .clearing       (clearing),
-        .wipe_busy      (wipe_busy),
-        .sum_enable     (sum_enable),
-        .square_enable  (square_enable),
-        .memory_write   (memory_write),
-        .memory_address (memory_address),
-        .sum_wdata      (sum_wdata),
-        .square_wdata   (square_wdata),
-        .sum_rdata      (sum_rdata),
-        .square_rdata   (square_rdata)
+        .clk             (clk),
+        .rst_n           (core_rst_n),
+        .scan_mode       (core_gate_open),
+        .accumulate      (word_valid & word_accumulate),
+        .count           (word_valid & word_count),
+        .address         (word_address),
+        .ring_sum        (word_data[18:0]),
+        .busy            (accumulator_busy),
+        .dump_read       (dump_read),
+        .dump_address    (dump_address),
+        .wipe_start      (wipe_start),
+        .wipe_bin        (token_bin),
+        .clearing        (clearing),
+        .wipe_busy       (wipe_busy),
+        .sum_enable      (sum_enable),
+        .square_enable   (square_enable),
+        .memory_write    (memory_write),
+        .memory_address  (memory_address),
+        .sum_wdata       (sum_wdata),
+        .square_wdata    (square_wdata),
+        .sum_rdata       (sum_rdata),
+        .square_rdata    (square_rdata),
+        .sum_captured    (sum_captured),
+        .square_captured (square_captured)
     );
 
     ace_sum_ram u_sum (

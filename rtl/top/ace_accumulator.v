@@ -24,13 +24,17 @@ module ace_accumulator (
     output wire [63:0] sum_wdata,
     output wire [63:0] square_wdata,
     input  wire [63:0] sum_rdata,
-    input  wire [63:0] square_rdata
+    input  wire [63:0] square_rdata,
+    output reg  [63:0] sum_captured,
+    output reg  [63:0] square_captured
 );
 
     reg        phase_read;
     reg        phase_capture;
     reg        phase_low;
     reg        phase_write;
+    reg        dump_issued;
+    reg        dump_returned;
     reg        memory_zero;
     reg        wipe_active;
     reg        wipe_all;
@@ -43,8 +47,6 @@ module ace_accumulator (
     reg [18:0] square_cross;
     reg [19:0] square_low;
     reg [37:0] operand_square;
-    reg [63:0] old_sum;
-    reg [63:0] old_square;
     reg [32:0] low_sum;
     reg [32:0] low_square;
 
@@ -68,11 +70,15 @@ module ace_accumulator (
             memory_write   <= 1'b0;
             memory_address <= 8'd0;
             memory_zero    <= 1'b0;
+            dump_issued    <= 1'b0;
+            dump_returned  <= 1'b0;
         end else begin
             phase_read    <= start;
             phase_capture <= phase_read;
             phase_low     <= phase_capture;
             phase_write   <= phase_low;
+            dump_issued   <= dump_read;
+            dump_returned <= dump_issued;
 
             if (start || dump_read) begin
                 sum_enable     <= 1'b1;
@@ -119,7 +125,7 @@ module ace_accumulator (
     wire operand_clk;
     wire partial_clk;
     wire square_clk;
-    wire old_clk;
+    wire capture_clk;
     wire low_clk;
 
     ace_clock_gate u_operand_gate (
@@ -143,11 +149,11 @@ module ace_accumulator (
         .gated_clk   (square_clk)
     );
 
-    ace_clock_gate u_old_gate (
+    ace_clock_gate u_capture_gate (
         .clk         (clk),
-        .enable      (phase_capture),
+        .enable      (phase_capture | dump_returned),
         .test_enable (scan_mode),
-        .gated_clk   (old_clk)
+        .gated_clk   (capture_clk)
     );
 
     always @(posedge operand_clk) begin
@@ -175,22 +181,25 @@ module ace_accumulator (
         .gated_clk   (low_clk)
     );
 
-    // The read data is valid only in the cycle after the read, so it is captured then
-    always @(posedge old_clk) begin
-        old_sum    <= sum_rdata;
-        old_square <= square_rdata;
+    // READ CAPTURE
+    // The macro outputs go straight into these flops and are loaded only in the
+    // cycle after a read, because the read data is not held after other edges.
+    // Every use of the read data, the dump words included, starts from here.
+    always @(posedge capture_clk) begin
+        sum_captured    <= sum_rdata;
+        square_captured <= square_rdata;
     end
 
     // WRITE DATA
     // The additions are split into halves over two cycles. The low half and its
     // carry are registered, and the high half is added on the way to the memories.
     always @(posedge low_clk) begin
-        low_sum    <= {1'b0, old_sum[31:0]} + {14'd0, operand_sum};
-        low_square <= {1'b0, old_square[31:0]} + {1'b0, operand_square[31:0]};
+        low_sum    <= {1'b0, sum_captured[31:0]} + {14'd0, operand_sum};
+        low_square <= {1'b0, square_captured[31:0]} + {1'b0, operand_square[31:0]};
     end
 
-    wire [31:0] high_sum    = old_sum[63:32] + {31'd0, low_sum[32]};
-    wire [31:0] high_square = old_square[63:32] + {26'd0, operand_square[37:32]} + {31'd0, low_square[32]};
+    wire [31:0] high_sum    = sum_captured[63:32] + {31'd0, low_sum[32]};
+    wire [31:0] high_square = square_captured[63:32] + {26'd0, operand_square[37:32]} + {31'd0, low_square[32]};
 
     assign sum_wdata    = memory_zero ? 64'd0 : {high_sum, low_sum[31:0]};
     assign square_wdata = memory_zero ? 64'd0 : {high_square, low_square[31:0]};

@@ -43,6 +43,7 @@ module ace_dealer (
     reg       load_first;
     reg       cfg_active;
     reg [3:0] cfg_target;
+    reg [3:0] ready_seen;
 
     // PARSING
     wire in_frame    = |beat_count;
@@ -50,11 +51,11 @@ module ace_dealer (
     wire config_beat = in_config | (first_beat & head_config);
     wire frame_end   = beat_count == 10'd1023;
 
-    wire load_taken  = |(load_valid & load_ready);
-    wire load_free   = ~(|load_valid) | load_taken;
+    wire load_taken  = |load_valid;
+    wire load_open   = ready_seen[frame_engine];
 
     // The queue is checked for every configuration beat, not only for dumps, to keep the take path short.
-    wire take_frame  = head_valid & ~config_beat & load_free & (~frame_end | ~token_full);
+    wire take_frame  = head_valid & ~config_beat & load_open & (~frame_end | ~token_full);
     wire take_config = head_valid & config_beat & ~token_full;
     assign head_take = take_frame | take_config;
 
@@ -86,6 +87,17 @@ module ace_dealer (
                     frame_engine <= frame_engine + 2'd1;
             end
         end
+    end
+
+    // ENGINE READY
+    // load_ready is registered at the boundary because of the long wire. A beat is
+    // sent only to an engine already seen ready, and an engine stays ready until
+    // the last beat of its frame, so every beat on the bus is taken in one cycle.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            ready_seen <= 4'd0;
+        else
+            ready_seen <= load_ready;
     end
 
     // LOAD BUS

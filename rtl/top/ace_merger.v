@@ -41,8 +41,8 @@ module ace_merger (
     input  wire        accumulator_busy,
     output wire        dump_read,
     output wire [7:0]  dump_address,
-    input  wire [63:0] sum_rdata,
-    input  wire [63:0] square_rdata,
+    input  wire [63:0] sum_captured,
+    input  wire [63:0] square_captured,
     output wire        wipe_start,
     input  wire        wipe_busy
 );
@@ -70,7 +70,7 @@ module ace_merger (
     reg        resend;
     reg [1:0]  bypass_phase;
     reg [5:0]  dump_index;
-    reg [1:0]  dump_pending;
+    reg [2:0]  dump_pending;
 
     // CONDITIONS
     wire open              = running & ~dropping;
@@ -82,7 +82,7 @@ module ace_merger (
     wire issue_head  = ((state == FRAME_HEAD) | (state == DUMP_HEAD)) & open & space & accumulator_ready;
     wire issue_store = (state == STORE) & credit;
     wire land_bypass = (state == BYPASS) & (bypass_phase == 2'd2) & bypass_valid;
-    wire land_dump   = dump_pending[1];
+    wire land_dump   = dump_pending[2];
     wire want_bypass = (state == RING) & ~hit & ~collect_blocks;
 
     assign read_start     = (state == RING) & hit & accumulator_ready;
@@ -109,9 +109,9 @@ module ace_merger (
             read_word       <= 2'd0;
             bypass_phase    <= 2'd0;
             dump_index      <= 6'd0;
-            dump_pending    <= 2'd0;
+            dump_pending    <= 3'd0;
         end else begin
-            dump_pending <= {dump_pending[0], dump_read};
+            dump_pending <= {dump_pending[1:0], dump_read};
             if (token_pop)
                 sequence_number <= sequence_number + 16'd1;
 
@@ -268,9 +268,9 @@ module ace_merger (
         else if (land_bypass)
             word_data <= bypass_data;
         else if (dump_from_sum)
-            word_data <= sum_rdata;
+            word_data <= sum_captured;
         else
-            word_data <= square_rdata;
+            word_data <= square_captured;
     end
 
 endmodule

@@ -17,7 +17,7 @@ module ace_ring_store (
     input  wire         bypass_hold,
     output wire         collect_blocks,
     output wire         bypass_valid,
-    output reg  [63:0]  take_data,
+    output wire [63:0]  take_data,
 
     output wire         hit,
     input  wire         read_start,
@@ -31,10 +31,11 @@ module ace_ring_store (
     localparam POWER_BITS  = 32 * ORDER_LANES;
     localparam ENTRIES     = 24;
 
+    reg [3:0]         engine_valid;
+    reg [3:0]         engine_last;
+    reg [3:0]         ready_sent;
     reg               pulse_bypass;
-    reg               take_valid;
     reg               take_bypass;
-    reg               take_last;
     reg               collect_active;
     reg               collect_wait;
     reg [1:0]         collect_engine;
@@ -44,9 +45,51 @@ module ace_ring_store (
     reg [ENTRIES-1:0] entry_valid;
     reg [ENTRIES-1:0] read_select;
 
+    // ENGINE OUTPUTS
+    // The engine outputs cross up to 1.5 mm of wire, so they are registered here
+    // before any logic. A data word is loaded at the end of its ready pulse only.
+    // The collector therefore sees valid one cycle late, which is safe because it
+    // never starts on an engine in the cycle right after a transfer from it.
+    wire [255:0] engine_data;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            engine_valid <= 4'd0;
+            engine_last  <= 4'd0;
+            ready_sent   <= 4'd0;
+        end else begin
+            engine_valid <= res_valid;
+            engine_last  <= res_last;
+            ready_sent   <= res_ready;
+        end
+    end
+
+    genvar source;
+    generate
+        for (source = 0; source < 4; source = source + 1) begin : boundary
+            wire       word_clk;
+            reg [63:0] word;
+
+            ace_clock_gate u_gate (
+                .clk         (clk),
+                .enable      (res_ready[source]),
+                .test_enable (scan_mode),
+                .gated_clk   (word_clk)
+            );
+
+            always @(posedge word_clk) begin
+                word <= res_data[64*source +: 64];
+            end
+
+            assign engine_data[64*source +: 64] = word;
+        end
+    endgenerate
+
     // READY PULSES
     // Each ready is a one-cycle pulse and the next is issued only after the result
     // is known, so the engines' valid never reaches a ready flop combinationally.
+    wire take_valid    = |(ready_sent & engine_valid);
+    wire take_last     = |(ready_sent & engine_last);
     wire take_store    = take_valid & ~take_bypass;
     wire collect_done  = take_store & take_last;
     wire collect_pulse = collect_active & ~collect_wait & ~collect_done & ~bypass_request;
@@ -58,9 +101,7 @@ module ace_ring_store (
         if (!rst_n) begin
             res_ready    <= 4'd0;
             pulse_bypass <= 1'b0;
-            take_valid   <= 1'b0;
             take_bypass  <= 1'b0;
-            take_last    <= 1'b0;
             collect_wait <= 1'b0;
         end else begin
             if (bypass_request)
@@ -70,33 +111,20 @@ module ace_ring_store (
             else
                 res_ready <= 4'd0;
             pulse_bypass <= bypass_request;
-            take_valid   <= |(res_ready & res_valid);
             take_bypass  <= pulse_bypass;
-            take_last    <= |(res_ready & res_last);
             collect_wait <= collect_pulse;
         end
     end
 
-    // CAPTURE
-    wire take_clk;
-
-    ace_clock_gate u_take_gate (
-        .clk         (clk),
-        .enable      (|res_ready),
-        .test_enable (scan_mode),
-        .gated_clk   (take_clk)
-    );
-
-    always @(posedge take_clk) begin
-        take_data <= ({64{res_ready[0]}} & res_data[63:0])
-                   | ({64{res_ready[1]}} & res_data[127:64])
-                   | ({64{res_ready[2]}} & res_data[191:128])
-                   | ({64{res_ready[3]}} & res_data[255:192]);
-    end
+    // TAKEN WORD
+    assign take_data = ({64{ready_sent[0]}} & engine_data[63:0])
+                     | ({64{ready_sent[1]}} & engine_data[127:64])
+                     | ({64{ready_sent[2]}} & engine_data[191:128])
+                     | ({64{ready_sent[3]}} & engine_data[255:192]);
 
     // COLLECTOR
     wire [3:0]         hold_mask  = bypass_hold ? 4'b0001 << merge_engine : 4'd0;
-    wire [3:0]         eligible   = res_valid & ~hold_mask;
+    wire [3:0]         eligible   = engine_valid & ~hold_mask;
     wire [ENTRIES-1:0] free       = ~entry_used;
     wire [ENTRIES-1:0] first_free = free & ~(free - 1'b1);
     wire               start      = ~collect_active & (|eligible) & (|free);
