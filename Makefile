@@ -76,3 +76,26 @@ check-floorplan-placed:
 	    openroad -no_init -exit scripts/check_floorplan.tcl
 	ACE_ODB=$(TOP_PLACED_ODB) ACE_LEVEL=ace_top ACE_CONFIG=flow/ace_top/config.mk \
 	    openroad -no_init -exit scripts/check_floorplan.tcl
+
+# TOP NETLIST FOR CI
+# The top is synthesized with the engines as black boxes, so that its early
+# sign-off needs no engine layout.
+CI_TOP_WORK := $(CURDIR)/build/flow/ci_top
+SUM_MACRO := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+CI_TOP_NETLIST := $(CI_TOP_WORK)/work/results/ihp-sg13g2/ace_top/base/1_2_yosys.v
+
+.PHONY: ci-synth-top
+
+ci-synth-top:
+	rm -rf $(CI_TOP_WORK)
+	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/ace_top/config.mk \
+	    WORK_HOME=$(CI_TOP_WORK)/work NUM_CORES=4 ACE_FLOW_WORK=$(CI_TOP_WORK) \
+	    SYNTH_BLACKBOXES=ace_engine ACE_ABSTRACT_FILES= \
+	    VERILOG_FILES="$(CURDIR)/rtl/ace_top.v $(sort $(wildcard $(CURDIR)/rtl/top/*.v)) $(CURDIR)/rtl/ace_engine.v $(sort $(wildcard $(CURDIR)/rtl/engine/*.v)) $(sort $(wildcard $(CURDIR)/rtl/ihp/*.v)) $(sort $(wildcard $(CURDIR)/rtl/common/*.v))" \
+	    ADDITIONAL_LEFS="$(SUM_MACRO)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef $(SUM_MACRO)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef" \
+	    ADDITIONAL_LIBS="$(SUM_MACRO)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib $(SUM_MACRO)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib" \
+	    ADDITIONAL_SLOW_LIBS="$(SUM_MACRO)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib $(SUM_MACRO)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib" \
+	    ADDITIONAL_FAST_LIBS="$(SUM_MACRO)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib $(SUM_MACRO)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib" \
+	    ADDITIONAL_TYP_LIBS="$(SUM_MACRO)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib $(SUM_MACRO)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib" \
+	    $(CI_TOP_NETLIST)
+	test -s $(CI_TOP_NETLIST)

@@ -32,3 +32,11 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by the flow after placement; the RTL ties the top's scan outputs low"
+
+# Scan ports in functional mode keep the shift mode's budget of 40% of the
+# period; they only reach the scan inputs of flops, which scan_en deselects.
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
