@@ -1,0 +1,58 @@
+ACE_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export ACE_FLOW := $(ACE_ROOT)/flow
+SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+BANK := RM_IHPSG13_1P_512x64_c2_bm_bist
+
+export PLATFORM = ihp-sg13g2
+export DESIGN_NAME = ace_engine
+export DESIGN_NICKNAME = ace_engine
+
+# SOURCES
+ACE_ENGINE_VERILOG ?= $(ACE_ROOT)/rtl/ace_engine.v $(sort $(wildcard $(ACE_ROOT)/rtl/engine/*.v))
+export VERILOG_FILES = $(ACE_ENGINE_VERILOG) \
+                       $(sort $(wildcard $(ACE_ROOT)/rtl/ihp/*.v)) \
+                       $(sort $(wildcard $(ACE_ROOT)/rtl/common/*.v))
+export VERILOG_INCLUDE_DIRS = $(ACE_ROOT)/rtl
+ACE_ENGINE_SDC ?= $(ACE_ROOT)/constraints/ace_engine.sdc
+export SDC_FILE = $(ACE_ENGINE_SDC)
+export ACE_SDC = $(SDC_FILE)
+export ACE_SCAN_FREE = 1
+
+# MACROS AND CORNERS
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(BANK).lef
+export ADDITIONAL_LIBS = $(SRAM_DIR)/lib/$(BANK)_typ_1p20V_25C.lib
+export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(BANK)_typ_1p20V_25C.lib
+export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(BANK)_slow_1p08V_125C.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(BANK)_fast_1p32V_m55C.lib
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(BANK).gds
+export CORNERS ?= slow fast
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# SYNTHESIS
+export ABC_AREA = 1
+export REMOVE_ABC_BUFFERS = 1
+export ABC_CLOCK_PERIOD_IN_PS = 8695
+
+# FLOORPLAN
+# 3434 sites by 416 rows inside one row and ten sites of margin. The core is
+# two banks and a 79.36 um channel wide, so the channel holds a VDD strap on
+# each side of its centre VSS strap and pdngen adds no strap of its own there.
+export DIE_AREA = 0 0 1657.92 1580.04
+export CORE_AREA = 4.80 3.78 1653.12 1576.26
+export MAKE_TRACKS = $(ACE_FLOW)/common/make_tracks.tcl
+export FASTROUTE_TCL = $(ACE_FLOW)/common/fastroute.tcl
+export POST_FLOORPLAN_TCL = $(ACE_FLOW)/ace_engine/post_floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(ACE_FLOW)/ace_engine/macros.tcl
+export PDN_TCL = $(ACE_FLOW)/ace_engine/pdn.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# PLACEMENT
+export POST_GLOBAL_PLACE_TCL = $(ACE_FLOW)/common/connect_supplies.tcl
+export POST_RESIZE_TCL = $(ACE_FLOW)/common/connect_supplies.tcl
+export POST_DETAIL_PLACE_TCL = $(ACE_FLOW)/common/connect_supplies.tcl
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0

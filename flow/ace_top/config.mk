@@ -1,0 +1,68 @@
+ACE_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export ACE_FLOW := $(ACE_ROOT)/flow
+ACE_FLOW_WORK ?= $(ACE_ROOT)/build/flow
+SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SUM := RM_IHPSG13_1P_256x64_c2_bm_bist
+ENGINE_DIR := $(ACE_FLOW_WORK)/work/results/ihp-sg13g2/ace_engine/base
+
+export PLATFORM = ihp-sg13g2
+export DESIGN_NAME = ace_top
+export DESIGN_NICKNAME = ace_top
+
+# SOURCES
+export VERILOG_FILES = $(ACE_ROOT)/rtl/ace_top.v \
+                       $(sort $(wildcard $(ACE_ROOT)/rtl/top/*.v)) \
+                       $(sort $(wildcard $(ACE_ROOT)/rtl/ihp/*.v)) \
+                       $(sort $(wildcard $(ACE_ROOT)/rtl/common/*.v))
+export VERILOG_INCLUDE_DIRS = $(ACE_ROOT)/rtl
+ACE_TOP_SDC ?= $(ACE_ROOT)/constraints/ace_top.sdc
+export SDC_FILE = $(ACE_TOP_SDC)
+export ACE_SDC = $(SDC_FILE)
+export ACE_SCAN_FREE = 1
+
+# MACROS AND CORNERS
+# The engine views come from its placed database, one session per corner.
+export ACE_ABSTRACT_FILES = $(ENGINE_DIR)/ace_engine.lef $(ENGINE_DIR)/ace_engine_typ.lib \
+                            $(ENGINE_DIR)/ace_engine_slow.lib $(ENGINE_DIR)/ace_engine_fast.lib
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SUM).lef $(ENGINE_DIR)/ace_engine.lef
+export ADDITIONAL_LIBS = $(SRAM_DIR)/lib/$(SUM)_slow_1p08V_125C.lib $(ENGINE_DIR)/ace_engine_slow.lib
+export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(SUM)_typ_1p20V_25C.lib $(ENGINE_DIR)/ace_engine_typ.lib
+export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(SUM)_slow_1p08V_125C.lib $(ENGINE_DIR)/ace_engine_slow.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(SUM)_fast_1p32V_m55C.lib $(ENGINE_DIR)/ace_engine_fast.lib
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SUM).gds
+export CORNERS ?= slow fast
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# SYNTHESIS
+export ABC_AREA = 1
+export REMOVE_ABC_BUFFERS = 1
+export ABC_CLOCK_PERIOD_IN_PS = 8695
+
+# FLOORPLAN
+# Die from the engines' 2 x 2 grid, a 307.68 um spine, the channels and the
+# port margins (derived in the run record)
+export DIE_AREA = 0 0 3661.92 3254.58
+export CORE_AREA = 4.80 3.78 3657.12 3250.80
+export MAKE_TRACKS = $(ACE_FLOW)/common/make_tracks.tcl
+export FASTROUTE_TCL = $(ACE_FLOW)/common/fastroute.tcl
+export POST_FLOORPLAN_TCL = $(ACE_FLOW)/ace_top/post_floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(ACE_FLOW)/ace_top/macros.tcl
+export PDN_TCL = $(ACE_FLOW)/ace_top/pdn.tcl
+export POST_PDN_TCL = $(ACE_FLOW)/ace_top/post_pdn.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1
+
+# PLACEMENT
+# The top's cells fill about two thirds of the spine, its only open area
+export PLACE_DENSITY = 0.72
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
+# Repair buffers can land in the blocked pin channels beside the sum
+# memories, up to 780 um below the nearest free row, so legalization may
+# move a cell 500 um sideways and 1000 um up or down.
+export DETAIL_PLACEMENT_ARGS = -max_displacement {500 1000}
+export POST_GLOBAL_PLACE_TCL = $(ACE_FLOW)/common/connect_supplies.tcl
+export POST_RESIZE_TCL = $(ACE_FLOW)/common/connect_supplies.tcl
+export POST_DETAIL_PLACE_TCL = $(ACE_FLOW)/common/connect_supplies.tcl
