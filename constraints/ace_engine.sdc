@@ -37,6 +37,13 @@ if {!$scan_free} {
 # this file do not count one into every arc.
 set data_inputs [all_inputs -no_clocks]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X $data_inputs
+
+# Sign-off gives the clock port its driver as well. The flow leaves it out,
+# so that the timing views written from its database do not add the
+# driver's delay to every arc.
+if {[info exists ::ACE_CLOCK_DRIVER] || [info exists ::env(ACE_CLOCK_DRIVER)]} {
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports clk]
+}
 set_load 0.010 [all_outputs]
 
 # PORT BUDGETS

@@ -9,10 +9,12 @@ gds = "build/ace_engine/final.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/ace_engine.sdc"]
+vars = { ACE_CLOCK_DRIVER = "1" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/ace_engine.sdc"]
+vars = { ACE_CLOCK_DRIVER = "1" }
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
