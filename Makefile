@@ -72,9 +72,9 @@ check-floorplan-engine:
 	    openroad -no_init -exit scripts/check_floorplan.tcl
 
 check-floorplan-placed:
-	ACE_ODB=$(ENGINE_PLACED_ODB) ACE_LEVEL=ace_engine ACE_CONFIG=flow/ace_engine/config.mk \
+	ACE_LEGALIZED=1 ACE_ODB=$(ENGINE_PLACED_ODB) ACE_LEVEL=ace_engine ACE_CONFIG=flow/ace_engine/config.mk \
 	    openroad -no_init -exit scripts/check_floorplan.tcl
-	ACE_ODB=$(TOP_PLACED_ODB) ACE_LEVEL=ace_top ACE_CONFIG=flow/ace_top/config.mk \
+	ACE_LEGALIZED=1 ACE_ODB=$(TOP_PLACED_ODB) ACE_LEVEL=ace_top ACE_CONFIG=flow/ace_top/config.mk \
 	    openroad -no_init -exit scripts/check_floorplan.tcl
 
 # TOP NETLIST FOR CI

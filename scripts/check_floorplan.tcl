@@ -117,12 +117,12 @@ proc pins_south {orient} {
 proc find_macro {pattern} {
     set found {}
     foreach inst $::macros {
-        if {[string match $pattern [$inst getName]]} {
+        if {[regexp "^$pattern\$" [$inst getName]]} {
             lappend found $inst
         }
     }
     if {[llength $found] != 1} {
-        fail "expected one macro matching $pattern, found [llength $found]"
+        fail "expected one macro matching /$pattern/, found [llength $found]"
         return ""
     }
     return [lindex $found 0]
@@ -135,7 +135,7 @@ proc centre {inst} {
 
 if {$level eq "ace_engine"} {
     foreach {index strip} {0 north 1 north 2 south 3 south} {
-        set inst [find_macro "u_bank_${index}*"]
+        set inst [find_macro "u_bank_${index}\[./\].*"]
         if {$inst eq ""} {
             continue
         }
@@ -170,7 +170,7 @@ if {$level eq "ace_engine"} {
         }
     }
     foreach name {u_sum u_sumsq} {
-        set inst [find_macro "${name}/*"]
+        set inst [find_macro "${name}\[./\].*"]
         if {$inst eq ""} {
             continue
         }
@@ -186,6 +186,7 @@ if {$level eq "ace_engine"} {
 }
 
 # KEEP-OUTS
+set legalized [expr {[info exists ::env(ACE_LEGALIZED)] && $::env(ACE_LEGALIZED)}]
 # No standard cell may lie within the keep-out in front of a memory's pin edge.
 foreach inst $macros {
     if {![string match "RM_IHPSG13*" [[$inst getMaster] getName]]} {
@@ -212,6 +213,28 @@ foreach inst $macros {
             set x1 [um [$box xMin]]
             set x0 [expr {$x1 - $pin_keepout_um}]
         }
+    }
+    set covered 0
+    foreach blockage [$block getBlockages] {
+        if {[$blockage isSoft]} {
+            continue
+        }
+        set bbox [$blockage getBBox]
+        if {[um [$bbox xMin]] <= $x0 + 0.01 && [um [$bbox xMax]] >= $x1 - 0.01 &&
+            [um [$bbox yMin]] <= $y0 + 0.01 && [um [$bbox yMax]] >= $y1 - 0.01} {
+            set covered 1
+        }
+    }
+    set text [format "hard blockage over the %.0f um keep-out at the pins of %s" $pin_keepout_um [$inst getName]]
+    if {$covered} {
+        pass $text
+    } else {
+        fail $text
+    }
+
+    # Global placement may still overlap a blockage, so cells are counted only once legalized.
+    if {!$legalized} {
+        continue
     }
     set intruders 0
     foreach cell $cells {
@@ -247,12 +270,35 @@ if {$level eq "ace_top"} {
             set overlap_y [expr {min([$a yMax], [$b yMax]) - max([$a yMin], [$b yMin])}]
             if {$overlap_x > 0 && $overlap_y < 0} {
                 set gap [um [expr {-$overlap_y}]]
+                set gx0 [expr {max([$a xMin], [$b xMin])}]
+                set gx1 [expr {min([$a xMax], [$b xMax])}]
+                set gy0 [expr {min([$a yMax], [$b yMax])}]
+                set gy1 [expr {max([$a yMin], [$b yMin])}]
             } elseif {$overlap_y > 0 && $overlap_x < 0} {
                 set gap [um [expr {-$overlap_x}]]
+                set gx0 [expr {min([$a xMax], [$b xMax])}]
+                set gx1 [expr {max([$a xMin], [$b xMin])}]
+                set gy0 [expr {max([$a yMin], [$b yMin])}]
+                set gy1 [expr {min([$a yMax], [$b yMax])}]
             } else {
                 continue
             }
-            set text [format "plain channel %s to %s: %.1f um (at most %.0f)" [$first getName] [$second getName] $gap $channel_max_um]
+
+            # A wide gap that holds the top's logic is the spine, not a plain channel
+            set inside 0
+            foreach cell $cells {
+                set cbox [$cell getBBox]
+                set cx [expr {([$cbox xMin] + [$cbox xMax]) / 2}]
+                set cy [expr {([$cbox yMin] + [$cbox yMax]) / 2}]
+                if {$cx > $gx0 && $cx < $gx1 && $cy > $gy0 && $cy < $gy1} {
+                    incr inside
+                }
+            }
+            if {$gap > $channel_max_um && $inside > 100} {
+                puts [format "  note %s to %s: %.1f um of logic (%d cells), not a plain channel" [$first getName] [$second getName] $gap $inside]
+                continue
+            }
+            set text [format "plain channel %s to %s: %.1f um with %d cells (at most %.0f um)" [$first getName] [$second getName] $gap $inside $channel_max_um]
             if {$gap <= $channel_max_um} {
                 pass $text
             } else {
