@@ -167,10 +167,17 @@ The static IR drop limit of 3% per rail is shared as 2.0% in the engine and
 Cells
 ~~~~~
 
-The estimate is 17,000 cells per engine and 11,000 in the top at
+The estimate was 17,000 cells per engine and 11,000 in the top at
 ``ORDER_LANES`` = 4, plus about 3,600 flops of reorder store in the top.
-The figures from the first synthesis, and the choice of ``ORDER_LANES``
-that they lead to, are in the synthesis run record.
+The first synthesis of the engine on IHP gave about 32,700 cells at four
+lanes (typical-corner area mapping), two thirds of them in the eight DFT
+lanes: IHP has no full-adder cell, so a 12 x 11 multiply takes about 545
+cells. Three lanes come nearest the estimate, so ``ORDER_LANES`` is 3.
+The speed-mapped synthesis of the flow then gives, after placement, 47,173
+cells per engine (3,114 of them buffers) and 23,390 in the top, about
+212,000 placed cells in all. The engine outline follows from that count
+(see *Placement of the engine and the top*), and the planned sizes are
+corrected to these figures.
 
 Floorplan
 ---------
