@@ -11,7 +11,7 @@ out 64 bits wide on an asynchronous readout clock. Four hardened engine
 partitions (`ace_engine`, four 512 x 64 frame banks each) sit in a top
 (`ace_top`) with two 256 x 64 sum memories.
 
-![Engine partition after placement](runs/ace_engine_placed.png)
+![Top with its four engines after placement](runs/place-1-ace_top.png)
 
 **Status: not signed off.** The RTL, testbench, constraints and both
 levels through placement are in place; clock trees, routing, GDS and the
@@ -22,8 +22,8 @@ that this README belongs to; each names the run that gave it.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 115 MHz (8.695 ns) | engine placed WNS +0.40 ns; top placed WNS -1.32 ns | runs/place-engine.rst, runs/place-top.rst |
-| readout clock | 62.5 MHz, asynchronous | constrained; placed top meets it | runs/place-top.rst |
+| core clock | 115 MHz (8.695 ns) | placed WNS at the slow corner in func: engine +0.40 ns, top +0.69 ns | runs/place-1.rst |
+| readout clock | 62.5 MHz, asynchronous | constrained; included in the top's placed WNS | runs/place-1.rst |
 | scan shift | 25 MHz | constrained; not timed at placement | |
 | setup / hold uncertainty | 0.26 ns / 50 ps | in the SDC of both levels | constraints/ |
 | frame stream delays | 3.9 ns in and out | in the SDC, not yet judged by sign-off | |
@@ -31,14 +31,15 @@ that this README belongs to; each names the run that gave it.
 | scan port delays | 40% of the shift period | in the SDC, not yet judged by sign-off | |
 | clock insertion delay | at most 5.1 ns over both levels | not measured yet (no clock tree) | |
 | clock skew | at most 0.7 ns over both levels | not measured yet | |
-| partition utilization | 53% | engine 51.0% placed | runs/place-engine.rst |
-| channels between partitions | at most 50 um | see the top's floorplan record | runs/place-top.rst |
+| partition utilization | 53% | engine 51.0%, top's own area 49.8% (placed) | runs/floorplan-check.rst |
+| channels between partitions | at most 50 um | 49.1 um (west and east channels) | runs/floorplan-check.rst |
 | static IR drop | 3% per rail (engine 2.0%, top 1.0%) | not measured yet | |
 | routing layers | engine Metal1 to Metal5, top to TopMetal1 | flow settings, held by the floorplan check | scripts/check_floorplan.tcl |
 | throughput | one frame per 1,024 cycles | 1,024 cycles per frame (bench `workload`) | bench |
 | gather rate | at least 1.1 samples per cycle | 1.70 at the port (bench `workload`); model worst case 1.32 | runs/gather-model.rst |
 | coordinate to sample latency | at most 9 cycles | 7 cycles (engine RTL) | |
-| cells | about 17,000 per engine, 11,000 top, 79,000 placed | 47,173 per placed engine, 23,390 placed top | runs/place-engine.rst |
+| cells | about 17,000 per engine, 11,000 top, 79,000 placed | 47,173 per placed engine, 23,390 placed top, about 212,000 in all at `ORDER_LANES` = 3 | runs/place-1.rst |
+| outline | about 3:2 | 3,662 x 3,255 um (1.12:1), because the engines came out 1,658 x 1,580 um | runs/place-1.rst |
 | port check: remap table | every memory and clock gate mapped | REMAP PASS on the synthesized netlists | runs/port-checks.rst |
 | port check: result streams | sky130 and IHP bit-identical | identical on all twelve runs (synthesized netlists) | runs/port-checks.rst |
 
