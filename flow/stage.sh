@@ -33,7 +33,7 @@ stage_settings() {
 # A stage reruns when the hash of its inputs differs from the one stored
 # beside its result. Inputs are file contents and the values of the flow
 # variables that the stage reads, never dates.
-place_hooks=("$root/flow/common/connect_supplies.tcl" "$root/flow/common/fastroute.tcl")
+place_hooks=("$root/flow/common/connect_supplies.tcl" "$root/flow/common/fastroute.tcl" "$root"/flow/$level/*.tcl)
 case $stage in
     synth)
         inputs=($(orfs_value VERILOG_FILES) $(find "$root/rtl" -maxdepth 1 -name '*.vh')
@@ -51,11 +51,11 @@ case $stage in
         inputs=("$results/2_floorplan.odb" "$results/2_floorplan.sdc" "${place_hooks[@]}")
         result=$results/3_place.odb ;;
     abstract)
-        inputs=("$results/3_place.odb" "$results/3_place.sdc")
+        inputs=("$results/3_place.odb" "$results/3_place.sdc" "$root/flow/common/ideal_clock_view.py")
         result=$results/$level.lef ;;
     timing|picture)
-        inputs=("$results/3_place.odb" $(orfs_value SDC_FILE) "$root/flow/common/report_timing.tcl"
-                "$root/flow/common/picture.tcl")
+        inputs=("$results/3_place.odb" $(orfs_value SDC_FILE) $(orfs_value SLOW_LIB_FILES)
+                "$root/flow/common/report_timing.tcl" "$root/flow/common/picture.tcl")
         result=$reports/$stage.done ;;
     ci_check)
         inputs=("$results/3_3_place_gp.odb" $(orfs_value SDC_FILE) "$root/flow/common/check_place.tcl")
@@ -92,9 +92,16 @@ case $stage in
     place)
         "${orfs[@]}" do-place ;;
     abstract)
-        # One session per corner, so each view gets its own clock to output
+        # One session per corner, so each view gets its own clock to output.
+        # The placed database has no clock tree, yet write_timing_model
+        # propagates the unbuffered clock net (11.2 ns at the slow corner)
+        # while its arcs assume an ideal clock, so the top read engine
+        # outputs 10 ns early. Until the views come from a database with a
+        # tree, their clock tree paths are set to zero, like the top's
+        # ideal clocks.
         for corner in slow typ fast; do
             "${orfs[@]}" ABSTRACT_SOURCE=3_place CORNERS=$corner do-generate_abstract
+            python3 "$root/flow/common/ideal_clock_view.py" "$results/${level}_$corner.lib"
         done ;;
     timing)
         ACE_DB=$results/3_place.odb ACE_SDC=$(orfs_value SDC_FILE) ACE_REPORTS=$reports \
