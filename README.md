@@ -52,8 +52,9 @@ and branches over 90%), mutants (26 of 30 and 18 of 20), the port checks
 on synthesized netlists, constraints of both modes, both levels placed on
 their floorplans.
 
-Open, each with its figure in `signoff/pending`: the top's placed timing,
-clock trees, routing, GDS, the full sign-off at both levels, IR drop, the
+Open, each with its figure in `signoff/pending`: global-route overflow of
+the placed top (the engine routes globally with none), the top's outline
+(1.12:1 against 3:2) and own-area utilization (49.8%), clock trees, routing, GDS, the full sign-off at both levels, IR drop, the
 scan chains and their shift simulation, flat timing across the hierarchy,
 and the port checks on final netlists.
 
