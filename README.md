@@ -54,9 +54,10 @@ their floorplans.
 
 Open, each with its figure in `signoff/pending`: global-route overflow of
 the placed top (the engine routes globally with none), the top's outline
-(1.12:1 against 3:2) and own-area utilization (49.8%), clock trees, routing, GDS, the full sign-off at both levels, IR drop, the
-scan chains and their shift simulation, flat timing across the hierarchy,
-and the port checks on final netlists.
+(1.12:1 against 3:2) and own-area utilization (49.8%), clock trees,
+routing, GDS, the full sign-off at both levels, IR drop, the scan chains
+and their shift simulation, flat timing across the hierarchy, and the port
+checks on final netlists.
 
 ## Use
 
