@@ -6,7 +6,7 @@ in ORFS with our own hooks, from ``make place-engine`` and ``make place-top``.
 The engine is a hardened partition with four frame banks in two strips, and
 the top places four copies of its placed abstract around a spine that holds
 the top's logic and the two sum memories. The figures below come from the
-runs of 07:02 to 07:29 on the RTL of that time, which was still changing
+runs of 07:02 to 09:02 on the RTL of those times, which was still changing
 during the session.
 
 Engine outline
@@ -27,7 +27,7 @@ gave 106,756 cells, of which 54,341 were ABC buffers. Without them it had
   1,580.04 um and the core 2,591,950 um2, 52.7% at that synthesis.
 
 The outline is taller than the 1,650 x 1,165 um of the plan because the
-engine is over its cell budget (see open points). The RTL shrank during the
+engine is over its cell budget (see the last section). The RTL shrank during the
 session, and utilization at the floorplan read 54%, 52% and 50% on three
 successive versions.
 
@@ -81,19 +81,32 @@ every port band faces the spine near the die's horizontal centre line.
 
 The top's first synthesis (07:08) gave 15,230 cells and 350,596 um2 without
 buffers, with 5,278 flops. With scan, ties and the two sum memories
-(186,361 um2) its own utilization is 49% at placement, below the 53% of
+(186,361 um2) its own utilization is 50% at placement, below the 53% of
 the plan. We could not reach both 53% and 3:2 with these engines: a 3:2 die
-of this height would need a spine of about 1,530 um, and 53% needs one
-of about 240 um, too narrow for the sum memories. The ratio is 1.13.
+of this height would need a spine of about 1,530 um, and 53% of the
+synthesis estimate (618,000 um2) needs one of about 240 um, too narrow for
+the sum memories. The ratio is 1.13.
 
-``u_sum`` and ``u_sumsq`` stand in R90 at the spine's south end with their
-pins facing west, each pin channel blocked whole. The top's TopMetal1
-straps continue the engines' straps, and the sum memories' Metal4 supply
-pins reach them through stacked vias. Frame ports are on the west edge and
-result ports with ``rd_clk`` and ``rd_rst_n`` on the east edge, each centred
-on its channel and alternating Metal3 and Metal5. Test ports and ``rst_n``
-are on the south edge below the spine and ``clk`` at x = 30.24 um on the
-south edge.
+- ``u_sum`` and ``u_sumsq`` stand in R90 at the spine's south end. R90
+  turns the master's pin edge to the east, so each memory is followed by a
+  35 um pin channel, the second one against ``u_engine_3``. Both channels
+  are blocked whole.
+- The margins beside the engines are blocked hard, and the channels
+  between and below the engines carry soft blockages, so the top's cells
+  stay in the spine.
+- The top's TopMetal1 straps continue the engines' straps, and the sum
+  memories' Metal4 supply pins reach them through stacked vias.
+- Frame ports are on the west edge, result ports with ``rd_clk`` and
+  ``rd_rst_n`` on the east edge, each centred on its channel and
+  alternating Metal3 and Metal5. Test ports and ``rst_n`` are on the south
+  edge below the spine and ``clk`` at x = 30.24 um on the south edge.
+
+The engine views are written from the placed database, one session per
+corner. ``write_timing_model`` gave the clock pin a max clock tree path of
+11.2 ns (the unbuffered clock net) while its arcs assume an ideal clock, and
+the top then saw ``u_engine_0/res_data[0]`` at -10.65 ns. The flow now sets
+the views' clock tree paths to zero until they come from a database with a
+tree, and the same output reads 0.565 ns.
 
 Results
 -------
@@ -101,32 +114,44 @@ Results
 Timing is at the slow corner in the func mode as sign-off reads it (case
 analysis on the test controls), with the scan flops, the clock gates, 5%
 derates and 0.26 ns of setup uncertainty, clocks still ideal and wires
-estimated from placement.
+estimated from placement. Overflow is from a global route of the same
+placement with our layer adjustments.
 
 .. list-table::
    :header-rows: 1
 
-   * - level
+   * - run
      - cells (synthesis, no buffers)
      - cells placed
      - utilization placed
      - WNS (ns)
      - TNS (ns)
      - worst hold (ns)
-   * - ace_engine (07:02 to 07:07)
+     - overflow
+   * - ace_engine, 07:02 to 07:07
      - 38,127
      - 47,173
      - 51.0%
      - +0.403
      - 0.000
      - -0.547
-   * - ace_top (07:08 to 07:29)
+     - 0
+   * - ace_top, 07:08 to 07:29
      - 15,230
      - 23,390
      - 49% of own area
      - -1.315
      - -11.658
      - -0.338
+     - 87,083
+   * - ace_top, 08:04 to 09:02
+     - 15,543
+     - 23,206
+     - 50% of own area
+     - +0.665
+     - 0.000
+     - -0.489
+     - 36,379
 
 The engine meets the target of -0.43 ns. Its worst path runs from
 ``u_window_b.entry[0][8]`` to ``u_transform.took_a`` through 30 cells (7.675
@@ -134,7 +159,8 @@ ns against 8.079 ns). The worst hold figures are the banks' and sum
 memories' hold requirement on ``A_DIN`` (0.933 ns at this corner), which
 hold repair after the clock tree has to meet.
 
-The top misses the target on one family of paths, and it is in the RTL:
+The first top placement missed the target on one family of paths, which
+was in the RTL:
 
 .. code-block:: text
 
@@ -146,16 +172,30 @@ The top misses the target on one family of paths, and it is in the RTL:
    8.069   data required time
   -1.315   slack (VIOLATED)
 
-All 20 worst endpoints are ``u_merger.word_data`` bits fed from
+All 20 worst endpoints were ``u_merger.word_data`` bits fed from
 ``u_sum.u_macro/A_DOUT`` or ``u_sumsq.u_macro/A_DOUT``, 9 to 13 cells deep.
-The memory's clock to output alone is 5.56 ns, which leaves 2.5 ns for the
-word mux in ``ace_merger`` and the wire from the spine's south end. The
-merger loads ``word_data`` straight from ``sum_rdata`` and ``square_rdata``,
-while ``ace_accumulator`` already captures the same data a cycle later in
-``old_sum`` and ``old_square``. Taking the dump words from a register beside
-the memories removes the path. The next path of the top,
-``u_accumulator.operand_sum[4]`` to ``u_accumulator.square_cross[16]`` (the
-9 x 10 bit product, 31 cells), has -0.070 ns before any repair.
+The memory's clock to output alone is 5.56 ns, and ``ace_merger`` loaded
+``word_data`` straight from ``sum_rdata`` and ``square_rdata``. The RTL of
+08:04 captures the read data in ``u_accumulator.sum_captured`` and
+``square_captured`` first, and that path now has +1.83 ns. The worst path of
+the 09:02 placement runs from ``u_dealer.beat_count[7]`` to
+``u_tokens.entries[0][1]`` through 19 cells (7.393 ns), and engine ports
+keep at least 3.0 ns.
+
+Global routing of the top still overflows, almost all of it over
+``u_engine_3``, where the top has no capacity. The nets are the tie nets of
+``u_sumsq``'s constant inputs (``A_BM``, ``A_BIST_*``): 412 tie cells serve
+the two memories, the blocked pin channels leave them no room, and the
+placer puts them in the clock channel up to 350 um east of their pins.
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   Metal2          169128        111447           65.90%             1 /  6 / 12990
+   Metal3          258868        161047           62.21%             7 /  1 / 19958
+   Metal4          255777        106682           41.71%             0 /  4 / 2046
+   Metal5          355629         76809           21.60%             4 /  0 /  970
+   TopMetal1        47305         10781           22.79%             0 /  3 /  415
 
 What failed and how we fixed it
 -------------------------------
@@ -176,7 +216,7 @@ What failed and how we fixed it
        which had only the centre VSS strap
      - core widened by 7.68 um, so the channel holds both neighbouring VDD
        straps
-   * - TopMetal1 straps of the top stopped 3.3 um short of every engine,
+   * - TopMetal1 straps of the top stopped 3.28 um short of every engine,
        and check_power_grid found the engine pins unconnected
      - the engine abstract obstructs TopMetal1 over the whole block
      - a post-grid hook closes each gap where a strap lines up with an
@@ -189,8 +229,25 @@ What failed and how we fixed it
        2, then 5)
      - the resizer put them beside and in the pin channels of the sum
        memories, up to 780 um from a free row
-     - sum memory pin channels blocked whole, and a legalization limit of
-       500 um sideways and 1,000 um vertically at the top
+     - pin channels blocked whole, and a legalization limit of 500 um
+       sideways and 1,000 um vertically at the top
+   * - top overflow of 87,083, and cells spread along every channel
+     - the channels filled with logic and pushed routes over the engines
+     - soft blockages over the channels (54,625 at 08:07)
+   * - tie nets of ``u_sumsq`` over ``u_engine_3``
+     - R90 puts the pins on the east side, and ``u_sumsq`` stood flush
+       against the engine
+     - pin channels moved to the east side of each memory (36,379 at 09:02)
+   * - engine outputs read 10 ns early at the top
+     - clock tree path of the placed views
+     - clock tree paths set to zero in the placed views
+
+We also tried to open the pin channels for the tie cells, with a soft
+blockage and a hook that moved the ties beside their pins, and a spine one
+pitch wider (383.28 um, 73 um channels). Detailed placement failed on cells
+in the rows beside the memories each time (67 to 276 site alignment
+errors, and once ``bad optional access``), also after giving the memory
+master the rows' site. Those changes are not in the flow.
 
 Continuous integration
 ----------------------
@@ -200,8 +257,8 @@ Continuous integration
 func and shift modes: SDC objects that match nothing, ``check_setup``,
 macro legality (fixed, inside the core, on the manufacturing grid, no
 overlap) and every supply pin on a net of its kind with a connected grid.
-Scan inputs that are still open before stitching (10,708 in the run of
-06:55) are counted apart. That run passed all three modes. With a copy of
+Scan inputs that are still open before stitching (10,868 in the run that
+ended at 10:18) are counted apart. That run passed all three modes. With a copy of
 the SDC in ``build/`` that adds an exception on a register that does not
 exist, the target failed:
 
@@ -212,15 +269,23 @@ exist, the target failed:
    check_place: 2 failures
    make: *** [flow/Makefile.inc:39: ci-place-engine] Error 1
 
-Not checked
------------
+Open points and what was not checked
+------------------------------------
+
+- Both levels are over the locked cell counts: the engine placed 47,173
+  cells against 34,000, and the top 23,206 against 22,000. At the first
+  synthesis most of the engine's cells were in the four DFT lanes of each
+  gather port (about 2,500 cells each) and the two coordinate generators
+  (about 6,700 each).
 
 - No sign-off run was made. The constraints were read in both modes on the
   placed databases of both levels, and no object went unmatched. Before
   the chains are stitched, ``scan_out[0]`` to ``scan_out[7]`` of the top are
   unconstrained, since the engines drive them from no register.
-- Global routing of the top had not finished its overflow iterations when
-  this record was written.
+- The top's global routing overflow (36,379) is open, see above.
+- Eight ``u_store.boundary[*].word`` endpoints of the top are unconstrained,
+  because the engine view has no arc to the ``res_data`` bits that the
+  engine holds constant (``res_data[31]`` for one).
 - The engine's port budgets (2.0 ns in, 1.7 ns out) follow from the top's
   wire and are tighter on the top than the plan's even split of the period.
 - Hold, clock tree, routing, DRC and IR drop are later stages.

@@ -39,10 +39,10 @@ export REMOVE_ABC_BUFFERS = 1
 export ABC_CLOCK_PERIOD_IN_PS = 8695
 
 # FLOORPLAN
-# Die from the engines' 2 x 2 grid, a 383.28 um spine, the channels and the
+# Die from the engines' 2 x 2 grid, a 307.68 um spine, the channels and the
 # port margins (derived in the run record)
-export DIE_AREA = 0 0 3737.52 3254.58
-export CORE_AREA = 4.80 3.78 3732.72 3250.80
+export DIE_AREA = 0 0 3661.92 3254.58
+export CORE_AREA = 4.80 3.78 3657.12 3250.80
 export MAKE_TRACKS = $(ACE_FLOW)/common/make_tracks.tcl
 export FASTROUTE_TCL = $(ACE_FLOW)/common/fastroute.tcl
 export POST_FLOORPLAN_TCL = $(ACE_FLOW)/ace_top/post_floorplan.tcl
@@ -59,6 +59,10 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
+# Repair buffers can land in the blocked pin channels beside the sum
+# memories, up to 780 um below the nearest free row, so legalization may
+# move a cell 500 um sideways and 1000 um up or down.
+export DETAIL_PLACEMENT_ARGS = -max_displacement {500 1000}
 export POST_GLOBAL_PLACE_TCL = $(ACE_FLOW)/common/connect_supplies.tcl
 export POST_RESIZE_TCL = $(ACE_FLOW)/common/connect_supplies.tcl
 export POST_DETAIL_PLACE_TCL = $(ACE_FLOW)/common/connect_supplies.tcl

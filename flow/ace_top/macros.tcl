@@ -73,26 +73,15 @@ foreach {x0 y0 x1 y1} [list \
 # Both stand in R90 at the spine's south end. R90 turns the master's south
 # pin edge to the east, so each memory is followed by a channel for its
 # pins: u_sum, its channel, u_sumsq, its channel, then the south-east
-# engine. Each channel is about 73 um wide, so the tie cells of the
-# memories' constant inputs and the capture flops can sit beside their
-# pins. A 10 um hard keep-out along each pin edge leaves room for the pins'
-# wires.
+# engine. Detailed placement could not legalize cells in these 35 um
+# channels, so each is blocked whole and carries wires only.
 set sum_master [[ord::get_db] findMaster RM_IHPSG13_1P_256x64_c2_bm_bist]
-
-# The memory's LEF names no site, and detailed placement then fails or
-# crashes on cells beside it in R90. It gets the rows' site.
-$sum_master setSite [[lindex [$block getRows] 0] getSite]
 set sum_width [expr {[$sum_master getHeight] / double($dbu)}]
 set pin_channel [expr {floor(($spine_right - $spine_left - 2 * $sum_width) / 2.0 / 0.48) * 0.48}]
-set pin_keepout 10.0
-
-# Each pin edge sits on the site grid, because the row segments that start
-# there take their origin from it.
-set pin_edge $spine_left
+set x $spine_left
 foreach name [lmap base {u_sum u_sumsq} {lindex [lsearch -all -inline [instances_of $block RM_IHPSG13_1P_256x64_c2_bm_bist] "$base.*"] 0}] {
-    set pin_edge [expr {ceil(($pin_edge + $sum_width) / 0.48 - 1e-6) * 0.48}]
-    place_macro -macro_name $name -location [list [expr {$pin_edge - $sum_width}] $south_y] -orientation R90 -exact
+    place_macro -macro_name $name -location [list $x $south_y] -orientation R90 -exact
     set box [[$block findInst $name] getBBox]
-    odb::dbBlockage_create $block [$box xMax] [$box yMin] [expr {[$box xMax] + round($pin_keepout * $dbu)}] [$box yMax]
-    set pin_edge [expr {$pin_edge + $pin_channel}]
+    odb::dbBlockage_create $block [$box xMax] [$box yMin] [expr {[$box xMax] + round($pin_channel * $dbu)}] [$box yMax]
+    set x [expr {$x + $sum_width + $pin_channel}]
 }
