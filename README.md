@@ -22,7 +22,7 @@ that this README belongs to; each names the run that gave it.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 115 MHz (8.695 ns) | placed WNS at the slow corner in func: engine +0.40 ns, top +0.69 ns | runs/place-1.rst |
+| core clock | 115 MHz (8.695 ns) | placed WNS at the slow corner in func: engine +0.40 ns, top +0.67 ns | runs/place-1.rst |
 | readout clock | 62.5 MHz, asynchronous | constrained; included in the top's placed WNS | runs/place-1.rst |
 | scan shift | 25 MHz | constrained; not timed at placement | |
 | setup / hold uncertainty | 0.26 ns / 50 ps | in the SDC of both levels | constraints/ |
