@@ -19,9 +19,10 @@ the top*:
 
    FLOORPLAN PASS: 16 checks on ace_engine
      FAIL utilization 49.8% of 1380836 um2 (target 53% +/- 3)
-     note u_engine_0 to u_engine_1: 307.7 um of logic (14850 cells), not a plain channel
-     ok   plain channel u_engine_0 to u_engine_2: 49.1 um with 184 cells (at most 50 um)
-     ok   plain channel u_engine_1 to u_engine_3: 49.1 um with 70 cells (at most 50 um)
+     note u_engine_0 to u_engine_1: the spine, 307.7 um
+     ok   plain channel u_engine_0 to u_engine_2: 49.1 um (at most 50 um)
+     ok   plain channel u_engine_1 to u_engine_3: 49.1 um (at most 50 um)
+     note u_engine_2 to u_engine_3: the spine, 307.7 um
    FLOORPLAN FAIL: 1 of 16 checks on ace_top
 
 The top's own area is filled to 49.8%, just outside the band, and stays
@@ -36,8 +37,9 @@ once legalized.
 Bad inputs
 ----------
 
-A copy of the placed engine with ``u_bank_2`` turned to R0, and a copy of
-the engine's settings with ``MAX_ROUTING_LAYER`` at TopMetal1, both fail:
+A copy of the placed engine with ``u_bank_2`` turned to R0, a copy of the
+engine's settings with ``MAX_ROUTING_LAYER`` at TopMetal1, and a copy of
+the placed top with ``u_engine_2`` moved 20 um south all fail:
 
 .. code-block:: text
 
@@ -46,6 +48,14 @@ the engine's settings with ``MAX_ROUTING_LAYER`` at TopMetal1, both fail:
    FLOORPLAN FAIL: 2 of 16 checks on ace_engine
    FAIL top routing layer Metal5 in the flow settings (found 'TopMetal1')
    FLOORPLAN FAIL: 1 of 12 checks on ace_engine
+   FAIL plain channel u_engine_0 to u_engine_2: 69.1 um (at most 50 um)
+   FLOORPLAN FAIL: 2 of 14 checks on ace_top
+
+An earlier version told the spine from a plain channel by the number of
+cells in the gap, which would also have passed a wide channel full of
+repeaters. The check now takes the gap between engines side by side as
+the spine and holds every gap between engines one above the other to
+50 um.
 
 Not checked: scan chains, which are stitched with the clock tree, and
 routing layers in the database, which holds no wires before routing.

@@ -270,35 +270,19 @@ if {$level eq "ace_top"} {
             set overlap_y [expr {min([$a yMax], [$b yMax]) - max([$a yMin], [$b yMin])}]
             if {$overlap_x > 0 && $overlap_y < 0} {
                 set gap [um [expr {-$overlap_y}]]
-                set gx0 [expr {max([$a xMin], [$b xMin])}]
-                set gx1 [expr {min([$a xMax], [$b xMax])}]
-                set gy0 [expr {min([$a yMax], [$b yMax])}]
-                set gy1 [expr {max([$a yMin], [$b yMin])}]
             } elseif {$overlap_y > 0 && $overlap_x < 0} {
                 set gap [um [expr {-$overlap_x}]]
-                set gx0 [expr {min([$a xMax], [$b xMax])}]
-                set gx1 [expr {max([$a xMin], [$b xMin])}]
-                set gy0 [expr {max([$a yMin], [$b yMin])}]
-                set gy1 [expr {min([$a yMax], [$b yMax])}]
             } else {
                 continue
             }
 
-            # A wide gap that holds the top's logic is the spine, not a plain channel
-            set inside 0
-            foreach cell $cells {
-                set cbox [$cell getBBox]
-                set cx [expr {([$cbox xMin] + [$cbox xMax]) / 2}]
-                set cy [expr {([$cbox yMin] + [$cbox yMax]) / 2}]
-                if {$cx > $gx0 && $cx < $gx1 && $cy > $gy0 && $cy < $gy1} {
-                    incr inside
-                }
-            }
-            if {$gap > $channel_max_um && $inside > 100} {
-                puts [format "  note %s to %s: %.1f um of logic (%d cells), not a plain channel" [$first getName] [$second getName] $gap $inside]
+            # Engines side by side face each other across the spine, which holds
+            # the top's logic, and engines one above the other have a plain channel.
+            if {$overlap_y > 0} {
+                puts [format "  note %s to %s: the spine, %.1f um" [$first getName] [$second getName] $gap]
                 continue
             }
-            set text [format "plain channel %s to %s: %.1f um with %d cells (at most %.0f um)" [$first getName] [$second getName] $gap $inside $channel_max_um]
+            set text [format "plain channel %s to %s: %.1f um (at most %.0f um)" [$first getName] [$second getName] $gap $channel_max_um]
             if {$gap <= $channel_max_um} {
                 pass $text
             } else {
