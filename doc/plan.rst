@@ -189,17 +189,22 @@ less engines).
 Engine
 ~~~~~~
 
-The engine is about 1,650 x 1,165 um. The four banks (784 x 191 um each)
-form two strips with their pins facing the logic band between them:
-``u_bank_0`` and ``u_bank_1`` along the north edge with their pins facing
-south, and ``u_bank_2`` and ``u_bank_3`` along the south edge with their
-pins facing north. The macro's signal pins lie on its bottom edge, so the
-north strip stands in R0 and the south strip is flipped (MX). The logic band between
-them holds the arbiter and the address registers near the middle of each
-macro, the capture flops and pixel select along the pin edges, and the DFT
-lanes beside the strips. The macros block Metal1 to Metal4, so only Metal5
-crosses them. The ports are in a band at the south end of the east edge,
-with the clock pin on the same edge.
+The engine die is 1,924.32 x 1,360.80 um. Its core area (2.59 mm2) follows
+from the placed cell count at about 51% before the clock tree and repair,
+and its aspect is chosen so that the top's 2 x 2 grid comes out at 3:2
+(see *Top*). The four banks (784 x 191 um each) form two strips with their
+pins facing the logic band between them: ``u_bank_0`` and ``u_bank_1``
+along the north edge with their pins facing south, and ``u_bank_2`` and
+``u_bank_3`` along the south edge with their pins facing north. The
+macro's signal pins lie on its bottom edge, so the north strip stands in R0
+and the south strip is flipped (MX). Each strip sits flush with the core's
+side edges and leaves a 345.76 um gap between its banks, which is open to
+logic. The logic band between the strips holds the arbiter and the address
+registers near the middle of each macro, the capture flops and pixel
+select along the pin edges, and the DFT lanes beside the strips. Cells keep
+14 um clear of each bank's pin edge. The macros block Metal1 to Metal4, so
+only Metal5 crosses them. The ports are in a band at the south end of the
+east edge, with the clock pin in the middle of the band.
 
 The engine routes on Metal1 to Metal5. Its grid is on Metal5 and
 TopMetal1, with supply pins on TopMetal1. Metal5 straps cross the SRAMs'
@@ -209,17 +214,29 @@ vertical centre line, so that the mirrored copies stay on the top's pitch.
 Top
 ~~~
 
-The top is about 3,750 x 2,450 um (3:2) before the outline is re-derived
-from the first synthesis. The engines sit in a 2 x 2 grid around a
-vertical spine of about 450 um. Since each engine's port band is at the
-south end of its east edge, ``u_engine_0`` stands in R0, ``u_engine_1`` in
-MY, ``u_engine_2`` in MX and ``u_engine_3`` in R180, and every port band
-faces the spine near the die's horizontal centre line. The spine holds the
-parser and dealer on its west side, the reorder store, merger and result
-FIFO on its east side, and the ``rd_clk`` stage. ``u_sum`` and ``u_sumsq``
-fit the spine only rotated (R90, 119 x 784 um). They stand side by side at
-the spine's south end beside the accumulator, clear of the port bands,
-and their Metal4 supply pins are reached from TopMetal1 straps.
+The top die is 4,230.72 x 2,816.10 um (1.50:1). The engines sit in a 2 x 2
+grid around a vertical spine of 343.68 um. The width is two engines, the
+spine and 14.4 um side margins, and the height is two engines, a 49.14 um
+middle channel and a 37.8 um clock channel along the south edge. With a
+spine of H, the width is 3,887.04 + H and the height 2,816.10 um, so 3:2
+asks for H near 337 um. An engine and the spine together must be a whole
+number of TopMetal1 strap pitches (75.6 um), so that one strap lattice runs
+through every engine copy, which gives 343.68 um (30 pitches). The spine's
+own area is then 1.44 mm2, which the top's cells, the two sum memories and
+their tie cells fill to about 50% after placement.
+
+Since each engine's port band is at the south end of its east edge,
+``u_engine_0`` stands in R0, ``u_engine_1`` in MY, ``u_engine_2`` in MX
+and ``u_engine_3`` in R180, and every port band faces the spine near the
+die's horizontal centre line. The spine holds the parser and dealer on its
+west side, the reorder store, merger and result FIFO on its east side, and
+the ``rd_clk`` stage. ``u_sum`` and ``u_sumsq`` fit the spine only rotated
+(R90, 119 x 784 um). They stand side by side at the spine's south end
+beside the accumulator, clear of the port bands, each followed by a 52.8 um
+channel for its pins. About 200 pins of each memory are tied off, each by a
+tie cell of its own, and those cells are fixed in the pin channel on the
+row of their pin, so the tie nets stay a few microns long. The memories'
+Metal4 supply pins are reached from TopMetal1 straps.
 
 Plain channels of at most 50 um carry the frame bus from the west pins
 between ``u_engine_0`` and ``u_engine_2`` (132 nets on Metal3 and Metal5,

@@ -2,7 +2,7 @@
 set -euo pipefail
 
 if [[ $# -ne 2 ]]; then
-    echo "usage: flow/stage.sh ace_engine|ace_top synth|floorplan|global_place|place|abstract|timing|picture|ci_check" >&2
+    echo "usage: flow/stage.sh ace_engine|ace_top synth|floorplan|global_place|place|abstract|cts|grt|route|final|views|timing|picture|ci_check" >&2
     exit 2
 fi
 level=$1
@@ -14,8 +14,12 @@ results=$work/work/results/ihp-sg13g2/$level/base
 reports=$work/$level
 mkdir -p "$reports"
 
+# Thread counts are pinned per level, so runs repeat exactly. The two levels
+# can run side by side on 15 cores.
+threads=8
+[[ $level == ace_top ]] && threads=6
 orfs=(make --no-print-directory -C "$FLOW_HOME" DESIGN_CONFIG="$config"
-      WORK_HOME="$work/work" NUM_CORES=6 ACE_FLOW_WORK="$work")
+      WORK_HOME="$work/work" NUM_CORES=$threads ACE_FLOW_WORK="$work")
 orfs_value() {
     "${orfs[@]}" -s "print-$1" | sed -n "s/^$1: //p"
 }
@@ -26,6 +30,16 @@ stage_settings() {
     objects=$(orfs_value OBJECTS_DIR)
     "${orfs[@]}" -s vars > /dev/null
     skip=$(python3 "$FLOW_HOME/scripts/non_stage_variables.py" "$1" | paste -sd '|')
+    # The flow does not know the hooks' own variables, so each is kept only
+    # for the stages whose hooks read it
+    case $1 in
+        place) ;;
+        *) skip="$skip|ACE_SCAN_CHAINS" ;;
+    esac
+    case $1 in
+        cts) ;;
+        *) skip="$skip|ACE_SRAM_CLOCK_LEAD" ;;
+    esac
     grep -Ev "^export ($skip)=" "$objects/vars.sh"
 }
 
@@ -33,7 +47,9 @@ stage_settings() {
 # A stage reruns when the hash of its inputs differs from the one stored
 # beside its result. Inputs are file contents and the values of the flow
 # variables that the stage reads, never dates.
-place_hooks=("$root/flow/common/connect_supplies.tcl" "$root/flow/common/fastroute.tcl" "$root"/flow/$level/*.tcl)
+place_hooks=("$root/flow/common/connect_supplies.tcl" "$root/flow/common/fastroute.tcl"
+             "$root/flow/common/scan_stitch.tcl" "$root"/flow/$level/*.tcl)
+handoff=$root/build/$level
 case $stage in
     synth)
         inputs=($(orfs_value VERILOG_FILES) $(find "$root/rtl" -maxdepth 1 -name '*.vh')
@@ -51,8 +67,25 @@ case $stage in
         inputs=("$results/2_floorplan.odb" "$results/2_floorplan.sdc" "${place_hooks[@]}")
         result=$results/3_place.odb ;;
     abstract)
-        inputs=("$results/3_place.odb" "$results/3_place.sdc" "$root/flow/common/ideal_clock_view.py")
-        result=$results/$level.lef ;;
+        inputs=("$results/4_cts.odb" "$results/4_cts.sdc")
+        result=$work/views/$level/$level.lef ;;
+    cts)
+        inputs=("$results/3_place.odb" "$results/3_place.sdc" $(orfs_value SDC_FILE)
+                "$root/flow/common/post_cts.tcl" "${place_hooks[@]}")
+        result=$results/4_cts.odb ;;
+    grt)
+        inputs=("$results/4_cts.odb" "$results/4_cts.sdc" "${place_hooks[@]}")
+        result=$results/5_1_grt.odb ;;
+    route)
+        inputs=("$results/5_1_grt.odb" "$results/5_1_grt.sdc" "${place_hooks[@]}")
+        result=$results/5_route.odb ;;
+    final)
+        inputs=("$results/5_route.odb" "$results/5_route.sdc" "${place_hooks[@]}")
+        result=$results/6_final.gds ;;
+    views)
+        inputs=("$results/6_final.odb" "$results/6_final.gds" "$results/6_final.spef" "$results/1_2_yosys.v" "$results/scan_chains.txt"
+                $(orfs_value SDC_FILE))
+        result=$handoff/$level.lef ;;
     timing|picture)
         inputs=("$results/3_place.odb" $(orfs_value SDC_FILE) $(orfs_value SLOW_LIB_FILES)
                 "$root/flow/common/report_timing.tcl" "$root/flow/common/picture.tcl")
@@ -66,11 +99,16 @@ case $stage in
 esac
 
 case $stage in
-    synth|floorplan) settings=$stage ;;
-    abstract) settings=generate_abstract ;;
+    synth|floorplan|cts|grt|route|final) settings=$stage ;;
+    abstract|views) settings=generate_abstract ;;
     *) settings=place ;;
 esac
+# The flow writes its variables to one file per level, so two stages of a
+# level that start together take turns here.
+exec 9>"$reports/settings.lock"
+flock 9
 key=$( (stage_settings $settings; cat "${inputs[@]}") | sha256sum | cut -c1-32)
+flock -u 9
 key_file=$result.key
 if [[ -f $result && -f $key_file && $(cat "$key_file") == "$key" ]]; then
     echo "$level $stage: inputs unchanged, kept $result"
@@ -92,21 +130,44 @@ case $stage in
     place)
         "${orfs[@]}" do-place ;;
     abstract)
-        # One session per corner, so each view gets its own clock to output.
-        # The placed database has no clock tree, yet write_timing_model
-        # propagates the unbuffered clock net (11.2 ns at the slow corner)
-        # while its arcs assume an ideal clock, so the top read engine
-        # outputs 10 ns early. Until the views come from a database with a
-        # tree, their clock tree paths are set to zero, like the top's
-        # ideal clocks.
+        # Views of the block with its clock tree, so that the top can be
+        # built before the block is routed. One session per corner, so that
+        # each view keeps its own clock to output.
+        mkdir -p "$work/views/$level"
         for corner in slow typ fast; do
-            "${orfs[@]}" ABSTRACT_SOURCE=3_place CORNERS=$corner do-generate_abstract
-            python3 "$root/flow/common/ideal_clock_view.py" "$results/${level}_$corner.lib"
-        done ;;
+            "${orfs[@]}" ABSTRACT_SOURCE=4_cts CORNERS=$corner do-generate_abstract
+            cp "$results/${level}_$corner.lib" "$work/views/$level/"
+        done
+        cp "$results/$level.lef" "$work/views/$level/" ;;
+    cts)
+        "${orfs[@]}" do-cts ;;
+    grt)
+        "${orfs[@]}" do-5_1_grt ;;
+    route)
+        "${orfs[@]}" do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc ;;
+    final)
+        "${orfs[@]}" do-finish
+        "${orfs[@]}" do-gds ;;
+    views)
+        # The hand-off views of the routed block: one session per corner, so
+        # that each view keeps its own clock to output.
+        mkdir -p "$handoff"
+        for corner in slow typ fast; do
+            "${orfs[@]}" ABSTRACT_SOURCE=6_final CORNERS=$corner do-generate_abstract
+            cp "$results/${level}_$corner.lib" "$handoff/"
+        done
+        cp "$results/$level.lef" "$handoff/"
+        cp "$results/6_final.odb" "$handoff/final.odb"
+        cp "$results/6_final.gds" "$handoff/final.gds"
+        cp "$results/6_final.v" "$handoff/final.v"
+        cp "$results/6_final.sdc" "$handoff/final.sdc"
+        cp "$results/6_final.spef" "$handoff/final.spef"
+        cp "$results/1_2_yosys.v" "$handoff/synth.v"
+        cp "$results/scan_chains.txt" "$handoff/scan_chains.txt" ;;
     timing)
         ACE_DB=$results/3_place.odb ACE_SDC=$(orfs_value SDC_FILE) ACE_REPORTS=$reports \
         SLOW_LIB_FILES=$slow_libs PLATFORM_DIR=$(orfs_value PLATFORM_DIR) SIGNOFF_MODE=func \
-            openroad -no_init -threads 6 -exit "$root/flow/common/report_timing.tcl" \
+            openroad -no_init -threads $threads -exit "$root/flow/common/report_timing.tcl" \
             | tee "$reports/timing.log"
         touch "$result" ;;
     picture)
@@ -122,7 +183,7 @@ case $stage in
             if [[ $mode == flow ]]; then scan_free=1; signoff_mode=func; else scan_free=0; signoff_mode=$mode; fi
             ACE_DB=$results/3_3_place_gp.odb ACE_SDC=$sdc ACE_SCAN_FREE=$scan_free SIGNOFF_MODE=$signoff_mode \
             SLOW_LIB_FILES=$slow_libs PLATFORM_DIR=$platform \
-                openroad -no_init -threads 6 -exit "$root/flow/common/check_place.tcl" \
+                openroad -no_init -threads $threads -exit "$root/flow/common/check_place.tcl" \
                 | tee "$reports/ci_check_$mode.log"
         done
         touch "$result" ;;

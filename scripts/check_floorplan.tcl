@@ -383,6 +383,137 @@ if {$flops > 0 && $scan_flops == $flops} {
     fail $text
 }
 
+# SCAN CHAINS
+# Each chain is traced from its scan_in port through the scan data pins,
+# across any buffers, to its scan_out port. A chain must hold flops of one
+# clock only and must not end on a synchronizer's first stage, and every
+# scan flop must lie on exactly one chain. Chains that leave through a
+# hardened block are the block's own and are checked there.
+proc trace_clock {iterm} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} { return "" }
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
+        }
+        set next ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set cell [$candidate getInst]
+                foreach pin {CLK A} {
+                    if {[$cell findITerm $pin] ne "NULL"} { set next [$cell findITerm $pin]; break }
+                }
+            }
+        }
+        if {$next eq ""} { return "" }
+        set iterm $next
+    }
+    return ""
+}
+
+# The scan data loads of a net, through any buffers
+proc chain_loads {net} {
+    set found {}
+    set pending [list $net]
+    while {[llength $pending] > 0 && [llength $pending] < 10000} {
+        set pending [lassign $pending net]
+        foreach load [$net getITerms] {
+            if {![$load isInputSignal]} continue
+            set cell [$load getInst]
+            set pin [[$load getMTerm] getName]
+            if {$pin eq "SCD"} {
+                lappend found [list flop $cell]
+            } elseif {[[$cell getMaster] isBlock] && [string match scan_in* $pin]} {
+                lappend found [list block $cell]
+            } elseif {[regexp {^sg13g2_(buf|dlygate)} [[$cell getMaster] getName]] && $pin eq "A"} {
+                set output [[$cell findITerm X] getNet]
+                if {$output ne "NULL"} { lappend pending $output }
+            }
+        }
+        foreach bterm [$net getBTerms] {
+            if {[string match scan_out* [$bterm getName]]} { lappend found [list port [$bterm getName]] }
+        }
+    }
+    return $found
+}
+
+set on_chain [dict create]
+set chain_count 0
+foreach bterm [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getBTerms]] {
+    if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> index]} continue
+    set net [$bterm getNet]
+    set members {}
+    set end ""
+    set clocks {}
+    while {$net ne "NULL" && $end eq ""} {
+        set loads [chain_loads $net]
+        if {[llength $loads] != 1} {
+            set end "a net with [llength $loads] chain loads ([$net getName])"
+            break
+        }
+        lassign [lindex $loads 0] kind object
+        switch $kind {
+            port { set end $object }
+            block { set end "block [$object getName]" }
+            flop {
+                if {[dict exists $on_chain [$object getName]] || [llength $members] > 100000} {
+                    set end "a loop at [$object getName]"
+                    break
+                }
+                dict set on_chain [$object getName] $index
+                lappend members $object
+                lappend clocks [trace_clock [$object findITerm CLK]]
+                set net [[$object findITerm Q] getNet]
+            }
+        }
+    }
+    if {[string match "block *" $end] && [llength $members] == 0} {
+        pass "scan chain $index runs through [lindex $end 1]"
+        continue
+    }
+    incr chain_count
+    set clocks [lsort -unique $clocks]
+    set text "scan chain $index: [llength $members] flops on [join $clocks {, }] from scan_in\[$index\] to $end"
+    if {$end ne "scan_out\[$index\]" || [llength $clocks] != 1 || [lindex $clocks 0] eq ""} {
+        fail $text
+    } elseif {[string match *stage_1* [[lindex $members end] getName]]} {
+        fail "$text, ending on the synchronizer stage [[lindex $members end] getName]"
+    } else {
+        pass $text
+    }
+}
+set enable_sources [dict create]
+foreach inst $cells {
+    if {[$inst findITerm SCE] eq "NULL" || [$inst findITerm SCD] eq "NULL"} continue
+    set iterm [$inst findITerm SCE]
+    set source ""
+    for {set depth 0} {$depth < 64 && $source eq ""} {incr depth} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} { set source unconnected; break }
+        foreach port [$net getBTerms] { set source [$port getName] }
+        if {$source ne ""} break
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} { set driver [$candidate getInst] }
+        }
+        if {$driver eq "" || [$driver findITerm A] eq "NULL"} { set source "[$net getName]"; break }
+        set iterm [$driver findITerm A]
+    }
+    dict incr enable_sources $source
+}
+set text "scan enable sources of the scan flip-flops: $enable_sources"
+if {[dict keys $enable_sources] eq "scan_en"} {
+    pass $text
+} else {
+    fail $text
+}
+set text "$chain_count chains hold [dict size $on_chain] of $scan_flops scan flip-flops"
+if {$chain_count > 0 && [dict size $on_chain] == $scan_flops} {
+    pass $text
+} else {
+    fail $text
+}
+
 # ROUTING LAYERS
 set wanted_top [expr {$level eq "ace_engine" ? "Metal5" : "TopMetal1"}]
 set config [open $::env(ACE_CONFIG)]

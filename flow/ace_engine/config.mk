@@ -34,11 +34,11 @@ export REMOVE_ABC_BUFFERS = 1
 export ABC_CLOCK_PERIOD_IN_PS = 8695
 
 # FLOORPLAN
-# 3434 sites by 416 rows inside one row and ten sites of margin. The core is
-# two banks and a 79.36 um channel wide, so the channel holds a VDD strap on
-# each side of its centre VSS strap and pdngen adds no strap of its own there.
-export DIE_AREA = 0 0 1657.92 1580.04
-export CORE_AREA = 4.80 3.78 1653.12 1576.26
+# 3989 sites by 358 rows inside one row and ten sites of margin. The outline
+# is wide so that the top's 2 x 2 grid of engines comes out at 3:2, and each
+# bank strip leaves a 345.76 um gap between its two banks for logic.
+export DIE_AREA = 0 0 1924.32 1360.80
+export CORE_AREA = 4.80 3.78 1919.52 1357.02
 export MAKE_TRACKS = $(ACE_FLOW)/common/make_tracks.tcl
 export FASTROUTE_TCL = $(ACE_FLOW)/common/fastroute.tcl
 export POST_FLOORPLAN_TCL = $(ACE_FLOW)/ace_engine/post_floorplan.tcl
@@ -48,7 +48,10 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
 # PLACEMENT
-export POST_GLOBAL_PLACE_TCL = $(ACE_FLOW)/common/connect_supplies.tcl
+# Two chains on clk, stitched by location once global placement is done, so
+# that repair_design buffers the scan enable and the chain ends.
+export ACE_SCAN_CHAINS = clk scan_in[0] scan_out[0] clk scan_in[1] scan_out[1]
+export POST_GLOBAL_PLACE_TCL = $(ACE_FLOW)/common/scan_stitch.tcl
 export POST_RESIZE_TCL = $(ACE_FLOW)/common/connect_supplies.tcl
 export POST_DETAIL_PLACE_TCL = $(ACE_FLOW)/common/connect_supplies.tcl
 export PLACE_DENSITY = 0.62
@@ -56,3 +59,21 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
+
+# CLOCK TREE
+# The cells' fanout limit of 8 binds the tree too. Timing is repaired after
+# the tree in POST_CTS_TCL, with the port budgets taken from the tree's mean
+# arrival, after the SRAM clock pins are moved up the tree to 0.3 ns ahead
+# of the mean flop arrival.
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 60
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(ACE_FLOW)/common/post_cts.tcl
+export ACE_SRAM_CLOCK_LEAD = 0.3
+export SETUP_SLACK_MARGIN = 0.05
+export HOLD_SLACK_MARGIN = 0.08
+
+# ROUTING
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+export SKIP_REPORT_METRICS = 1

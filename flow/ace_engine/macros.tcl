@@ -1,7 +1,7 @@
 # BANK STRIPS
 # The banks' pins lie on the master's south edge, so the north strip stays in
 # R0 and the south strip is mirrored (MX) to face its pins north. Each strip
-# sits flush with the core's side edges, leaving one channel in the middle.
+# sits flush with the core's side edges, leaving a gap in the middle.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -33,8 +33,7 @@ foreach {index side strip} {0 west north 1 east north 2 west south 3 east south}
 # KEEP-OUTS
 # Cells stay 14 um clear of every pin edge, so the 400-odd pins of each bank
 # escape on Metal2 and Metal3 without global routing overflow there. The
-# channel between the banks of a strip carries no pins, so a soft blockage
-# keeps the global placer out while repair buffers may still land there.
+# gap between the two banks of a strip is open to logic.
 set pin_keepout 14.0
 foreach index {0 1 2 3} {
     set box [$bank($index) getBBox]
@@ -48,10 +47,4 @@ foreach index {0 1 2 3} {
         set y1 [expr {$y0 + round($pin_keepout * $dbu)}]
     }
     odb::dbBlockage_create $block $x0 $y0 $x1 $y1
-}
-foreach {west east} {0 1 2 3} {
-    set west_box [$bank($west) getBBox]
-    set east_box [$bank($east) getBBox]
-    set channel [odb::dbBlockage_create $block [$west_box xMax] [$west_box yMin] [$east_box xMin] [$west_box yMax]]
-    $channel setSoft
 }

@@ -3,7 +3,7 @@ export ACE_FLOW := $(ACE_ROOT)/flow
 ACE_FLOW_WORK ?= $(ACE_ROOT)/build/flow
 SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SUM := RM_IHPSG13_1P_256x64_c2_bm_bist
-ENGINE_DIR := $(ACE_FLOW_WORK)/work/results/ihp-sg13g2/ace_engine/base
+ENGINE_DIR := $(ACE_FLOW_WORK)/views/ace_engine
 
 export PLATFORM = ihp-sg13g2
 export DESIGN_NAME = ace_top
@@ -21,7 +21,8 @@ export ACE_SDC = $(SDC_FILE)
 export ACE_SCAN_FREE = 1
 
 # MACROS AND CORNERS
-# The engine views come from its placed database, one session per corner.
+# The engine views come from its database with the clock tree, one session
+# per corner.
 export ACE_ABSTRACT_FILES = $(ENGINE_DIR)/ace_engine.lef $(ENGINE_DIR)/ace_engine_typ.lib \
                             $(ENGINE_DIR)/ace_engine_slow.lib $(ENGINE_DIR)/ace_engine_fast.lib
 export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SUM).lef $(ENGINE_DIR)/ace_engine.lef
@@ -39,14 +40,15 @@ export REMOVE_ABC_BUFFERS = 1
 export ABC_CLOCK_PERIOD_IN_PS = 8695
 
 # FLOORPLAN
-# Die from the engines' 2 x 2 grid, a 307.68 um spine, the channels and the
+# Die from the engines' 2 x 2 grid, a 343.68 um spine, the channels and the
 # port margins (derived in the run record)
-export DIE_AREA = 0 0 3661.92 3254.58
-export CORE_AREA = 4.80 3.78 3657.12 3250.80
+export DIE_AREA = 0 0 4230.72 2816.10
+export CORE_AREA = 4.80 3.78 4225.92 2812.32
 export MAKE_TRACKS = $(ACE_FLOW)/common/make_tracks.tcl
 export FASTROUTE_TCL = $(ACE_FLOW)/common/fastroute.tcl
 export POST_FLOORPLAN_TCL = $(ACE_FLOW)/ace_top/post_floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(ACE_FLOW)/ace_top/macros.tcl
+export POST_TAPCELL_TCL = $(ACE_FLOW)/ace_top/sum_ties.tcl
 export PDN_TCL = $(ACE_FLOW)/ace_top/pdn.tcl
 export POST_PDN_TCL = $(ACE_FLOW)/ace_top/post_pdn.tcl
 export MIN_ROUTING_LAYER = Metal2
@@ -63,6 +65,27 @@ export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
 # memories, up to 780 um below the nearest free row, so legalization may
 # move a cell 500 um sideways and 1000 um up or down.
 export DETAIL_PLACEMENT_ARGS = -max_displacement {500 1000}
-export POST_GLOBAL_PLACE_TCL = $(ACE_FLOW)/common/connect_supplies.tcl
+# Chain 8 takes the top's clk flops and chain 9 its rd_clk flops. Chains 0
+# to 7 run through the engines and are wired in the RTL.
+export ACE_SCAN_CHAINS = clk scan_in[8] scan_out[8] rd_clk scan_in[9] scan_out[9]
+export POST_GLOBAL_PLACE_TCL = $(ACE_FLOW)/common/scan_stitch.tcl
 export POST_RESIZE_TCL = $(ACE_FLOW)/common/connect_supplies.tcl
 export POST_DETAIL_PLACE_TCL = $(ACE_FLOW)/common/connect_supplies.tcl
+
+# CLOCK TREE
+# The cells' fanout limit of 8 binds the tree too. The engines' clock pins
+# carry their insertion delay in the engines' timing views, so the tree
+# builder balances them against the top's own flops.
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 60
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(ACE_FLOW)/common/post_cts.tcl
+export ACE_SRAM_CLOCK_LEAD = 0.3
+export SETUP_SLACK_MARGIN = 0.05
+export HOLD_SLACK_MARGIN = 0.08
+
+# ROUTING
+export PRE_GLOBAL_ROUTE_TCL = $(ACE_FLOW)/ace_top/engine_diodes.tcl
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,68 @@
+# CONSTRAINTS WITH THE TREE
+# The port budgets count from the tree's mean arrival, so the constraints are
+# read again now that the tree exists.
+set ::clock_tree_built 1
+source $::env(ACE_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# SRAM CLOCK PINS
+# The tree builder balances the SRAM clock pins with the flops. Each pin is
+# moved up its branch, one buffer at a time, until it is clocked at least
+# ACE_SRAM_CLOCK_LEAD ns ahead of the mean flop arrival (slow corner, late).
+# That gives the read data more of the period and cuts the hold repair at
+# the address and data inputs, which need up to 1.4 ns of hold.
+set block [ord::get_db_block]
+set lead $::env(ACE_SRAM_CLOCK_LEAD)
+set flop_sum 0.0
+set flop_count 0
+foreach pin [all_registers -clock_pins] {
+    if {[string match RM_IHPSG13_* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    set flop_sum [expr {$flop_sum + [get_property $pin arrival_max_rise]}]
+    incr flop_count
+}
+set target [expr {$flop_sum / $flop_count - $lead}]
+utl::info FLW 921 [format "Mean flop clock arrival %.3f ns, SRAM clock target %.3f ns" [expr {$target + $lead}] $target]
+
+set srams {}
+foreach inst [$block getInsts] {
+    if {[string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+        lappend srams $inst
+    }
+}
+foreach inst $srams {
+    set iterm [$inst findITerm A_CLK]
+    set net [$iterm getNet]
+    set moves 0
+    set arrival [get_property [get_pins -of_objects [get_cells [$inst getName]] -filter "name == A_CLK"] arrival_max_rise]
+    while {$arrival > $target} {
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver [$candidate getInst]
+            }
+        }
+        if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+            break
+        }
+        set input [$driver findITerm A]
+        set arrival [get_property [get_pins -of_objects [get_cells [$driver getName]] -filter "name == A"] arrival_max_rise]
+        set net [$input getNet]
+        incr moves
+    }
+    $iterm connect $net
+    utl::info FLW 920 [format "%s clock pin on %s, %d buffers up, arriving at about %.3f ns" \
+        [$inst getName] [$net getName] $moves $arrival]
+}
+estimate_parasitics -placement
+
+# TIMING REPAIR WITH THE TREE
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_tns
+report_wns
+report_worst_slack -min
+
+source $::env(ACE_FLOW)/common/connect_supplies.tcl
