@@ -52,13 +52,60 @@ include flow/Makefile.inc
 # PORT CHECKS
 include port/Makefile.inc
 
+# OWN CHECKS
+# Targets that the sign-off command does not measure, each with a self-test
+# on bad inputs.
+include scripts/scan_shift.mk
+include scripts/own_checks.mk
+include scripts/flat_timing.mk
+
+.PHONY: own-checks own-checks-selftest check-floorplan-final
+
+check-floorplan-final:
+	ACE_LEGALIZED=1 ACE_ODB=build/ace_engine/final.odb ACE_LEVEL=ace_engine ACE_CONFIG=flow/ace_engine/config.mk \
+	    openroad -no_init -exit scripts/check_floorplan.tcl
+	ACE_LEGALIZED=1 ACE_ODB=build/ace_top/final.odb ACE_LEVEL=ace_top ACE_CONFIG=flow/ace_top/config.mk \
+	    openroad -no_init -exit scripts/check_floorplan.tcl
+
+own-checks:
+	@failed=""; \
+	for target in check-floorplan-final scan-shift four-state-engine four-state-top \
+	              flat-timing clock-tree-check tm2-spacing-engine tm2-spacing-top; do \
+	    $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "OWN CHECKS FAIL:$$failed"; exit 1; fi; \
+	echo "OWN CHECKS PASS"
+
+own-checks-selftest: scan-shift-selftest four-state-selftest flat-timing-selftest tm2-spacing-selftest
+
 early:
 	signoff run signoff/ace_engine.toml --early build/ace_engine/placed.odb
 	signoff run signoff/ace_top.toml --early build/ace_top/placed.odb
 
-views:
-	@echo "views: hand-off views are not built yet" >&2
-	@exit 1
+# HAND-OFF VIEWS
+# GDS, abstract LEF, Liberty per corner, netlist, SPEF and SDC of both
+# levels, from their routed databases, in build/ace_engine and build/ace_top.
+views: top
+	@for level in ace_engine ace_top; do \
+	    for view in final.gds $$level.lef $${level}_slow.lib $${level}_typ.lib $${level}_fast.lib \
+	                final.v final.spef final.sdc; do \
+	        test -s build/$$level/$$view || { echo "views: build/$$level/$$view is missing" >&2; exit 1; }; \
+	    done; \
+	done
+	@echo "views: both levels complete in build/ace_engine and build/ace_top"
+
+# SIGN-OFF
+# Every level to GDS, then the sign-off command on each level and the
+# project's own checks. Runs take hours, outside CI.
+signoff: views
+	mkdir -p build/logs
+	@failed=""; \
+	for level in ace_engine ace_top; do \
+	    set -o pipefail; \
+	    signoff run signoff/$$level.toml -j 8 2>&1 | tee build/logs/signoff_$$level.log || failed="$$failed $$level"; \
+	done; \
+	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
 
 # FLOORPLAN AND SCAN TARGETS
 ENGINE_GP_ODB ?= build/flow/ci/work/results/ihp-sg13g2/ace_engine/base/3_3_place_gp.odb

@@ -107,7 +107,8 @@ esac
 # level that start together take turns here.
 exec 9>"$reports/settings.lock"
 flock 9
-key=$( (stage_settings $settings; cat "${inputs[@]}") | sha256sum | cut -c1-32)
+stage_settings $settings > "$result.settings"
+key=$( (cat "$result.settings" "${inputs[@]}") | sha256sum | cut -c1-32)
 flock -u 9
 key_file=$result.key
 if [[ -f $result && -f $key_file && $(cat "$key_file") == "$key" ]]; then

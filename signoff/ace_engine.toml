@@ -19,6 +19,16 @@ vars = { ACE_CLOCK_DRIVER = "1" }
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
+# The engine is tested where it stands, in the top's bench, which also
+# holds the sum memories.
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[allow]]
+what = "constant_output"
+names = ["res_data[31]", "res_data[63]"]
+reason = "each P(j) field is below 2^31 and word 0 has zeros there, so the top bit of both 32-bit halves of a ring record word is always 0"
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -48,6 +48,10 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
 # PLACEMENT
+# Sign-off reads the slow corner with 12% more wire capacitance than the
+# flow's estimate, and found SRAM outputs at 78 fF against their 64 fF
+# limit, so repairs keep 25% of every capacitance limit in hand.
+export CAP_MARGIN = 25
 # Two chains on clk, stitched by location once global placement is done, so
 # that repair_design buffers the scan enable and the chain ends.
 export ACE_SCAN_CHAINS = clk scan_in[0] scan_out[0] clk scan_in[1] scan_out[1]
@@ -72,7 +76,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(ACE_FLOW)/common/post_cts.tcl
 export ACE_SRAM_CLOCK_LEAD = 0.3
 export SETUP_SLACK_MARGIN = 0.05
-export HOLD_SLACK_MARGIN = 0.08
+# Hold repaired at 0.08 ns of margin missed by up to 0.05 ns at sign-off's
+# fast corner with minimum RC, so the margin is 0.2 ns.
+export HOLD_SLACK_MARGIN = 0.2
 
 # ROUTING
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -3,7 +3,7 @@ export ACE_FLOW := $(ACE_ROOT)/flow
 ACE_FLOW_WORK ?= $(ACE_ROOT)/build/flow
 SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SUM := RM_IHPSG13_1P_256x64_c2_bm_bist
-ENGINE_DIR := $(ACE_FLOW_WORK)/views/ace_engine
+ENGINE_DIR := $(ACE_ROOT)/build/ace_engine
 
 export PLATFORM = ihp-sg13g2
 export DESIGN_NAME = ace_top
@@ -21,8 +21,7 @@ export ACE_SDC = $(SDC_FILE)
 export ACE_SCAN_FREE = 1
 
 # MACROS AND CORNERS
-# The engine views come from its database with the clock tree, one session
-# per corner.
+# The engine views come from its routed database, one session per corner.
 export ACE_ABSTRACT_FILES = $(ENGINE_DIR)/ace_engine.lef $(ENGINE_DIR)/ace_engine_typ.lib \
                             $(ENGINE_DIR)/ace_engine_slow.lib $(ENGINE_DIR)/ace_engine_fast.lib
 export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SUM).lef $(ENGINE_DIR)/ace_engine.lef
@@ -65,6 +64,9 @@ export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
 # memories, up to 780 um below the nearest free row, so legalization may
 # move a cell 500 um sideways and 1000 um up or down.
 export DETAIL_PLACEMENT_ARGS = -max_displacement {500 1000}
+# The placement optimizer after legalization left 50 cells off the rows
+# beside the sum memories (DPL-0200, then DPL-0006), so it is not run here.
+export ENABLE_DPO = 0
 # Chain 8 takes the top's clk flops and chain 9 its rd_clk flops. Chains 0
 # to 7 run through the engines and are wired in the RTL.
 export ACE_SCAN_CHAINS = clk scan_in[8] scan_out[8] rd_clk scan_in[9] scan_out[9]

@@ -1,3 +1,52 @@
+# CLOCK FANOUT
+# The cells' fanout limit of 8 holds on clock nets too, and the tree builder
+# can leave a branch buffer driving more. Such a net gets one more level:
+# its loads are split, in order of x, into groups of at most eight, each
+# behind a copy of the driver placed at the group's centre.
+set block [ord::get_db_block]
+set max_fanout 8
+set split_nets 0
+foreach net [$block getNets] {
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } elseif {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    if {$driver eq "" || [llength $loads] <= $max_fanout} continue
+    set driver_inst [$driver getInst]
+    if {![regexp {^(clkbuf|delaybuf)_} [$driver_inst getName]]} continue
+    set keyed [lmap iterm $loads {list [lindex [[$iterm getInst] getLocation] 0] $iterm}]
+    set loads [lmap item [lsort -integer -index 0 $keyed] {lindex $item 1}]
+    set groups [expr {([llength $loads] + $max_fanout - 1) / $max_fanout}]
+    set size [expr {([llength $loads] + $groups - 1) / $groups}]
+    for {set group 0} {$group < $groups} {incr group} {
+        set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+        set name "[$driver_inst getName]_split_$group"
+        set buffer [odb::dbInst_create $block [$driver_inst getMaster] $name]
+        set branch [odb::dbNet_create $block "${name}_net"]
+        $branch setSigType CLOCK
+        set x 0
+        set y 0
+        foreach iterm $members {
+            lassign [[$iterm getInst] getLocation] load_x load_y
+            incr x $load_x
+            incr y $load_y
+            $iterm connect $branch
+        }
+        $buffer setLocation [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $branch
+    }
+    incr split_nets
+}
+utl::info FLW 922 "Split $split_nets clock nets with more than $max_fanout loads"
+detailed_placement
+
 # CONSTRAINTS WITH THE TREE
 # The port budgets count from the tree's mean arrival, so the constraints are
 # read again now that the tree exists.
@@ -12,7 +61,6 @@ estimate_parasitics -placement
 # ACE_SRAM_CLOCK_LEAD ns ahead of the mean flop arrival (slow corner, late).
 # That gives the read data more of the period and cuts the hold repair at
 # the address and data inputs, which need up to 1.4 ns of hold.
-set block [ord::get_db_block]
 set lead $::env(ACE_SRAM_CLOCK_LEAD)
 set flop_sum 0.0
 set flop_count 0

@@ -153,7 +153,15 @@ foreach clock [lsort -unique [lmap {chain_clock in out} $chains {set chain_clock
         }
         set members [concat [lreplace $members $last $last] [list [lindex $members $last]]]
 
-        set previous [scan_port_net $block $in]
+        # A buffer beside the first flop takes the scan_in port
+        set first [lindex $members 0]
+        set in_buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$chain_index"]
+        lassign [$first getLocation] x y
+        $in_buffer setLocation $x $y
+        $in_buffer setPlacementStatus PLACED
+        [$in_buffer findITerm A] connect [scan_port_net $block $in]
+        set previous [odb::dbNet_create $block "scan_in_buffered_$chain_index"]
+        [$in_buffer findITerm X] connect $previous
         foreach inst $members {
             [$inst findITerm SCE] connect $enable_net
             [$inst findITerm SCD] connect $previous
