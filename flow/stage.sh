@@ -48,7 +48,7 @@ stage_settings() {
 # beside its result. Inputs are file contents and the values of the flow
 # variables that the stage reads, never dates.
 place_hooks=("$root/flow/common/connect_supplies.tcl" "$root/flow/common/fastroute.tcl"
-             "$root/flow/common/scan_stitch.tcl" "$root"/flow/$level/*.tcl)
+             "$root/flow/common/scan_stitch.tcl" "$root/flow/common/clock_rc.tcl" "$root"/flow/$level/*.tcl)
 handoff=$root/build/$level
 case $stage in
     synth)
@@ -164,7 +164,10 @@ case $stage in
         cp "$results/6_final.sdc" "$handoff/final.sdc"
         cp "$results/6_final.spef" "$handoff/final.spef"
         cp "$results/1_2_yosys.v" "$handoff/synth.v"
-        cp "$results/scan_chains.txt" "$handoff/scan_chains.txt" ;;
+        cp "$results/scan_chains.txt" "$handoff/scan_chains.txt"
+        QT_QPA_PLATFORM=offscreen ACE_DB=$handoff/final.odb ACE_PICTURE=$handoff/$level.png \
+        ACE_RESOLUTION=${ACE_RESOLUTION:-2.0} \
+            openroad -no_init -exit "$root/flow/common/picture.tcl" > "$reports/final_picture.log" 2>&1 ;;
     timing)
         ACE_DB=$results/3_place.odb ACE_SDC=$(orfs_value SDC_FILE) ACE_REPORTS=$reports \
         SLOW_LIB_FILES=$slow_libs PLATFORM_DIR=$(orfs_value PLATFORM_DIR) SIGNOFF_MODE=func \

@@ -54,8 +54,13 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
 
 # PLACEMENT
-# The top's cells fill about two thirds of the spine, its only open area
-export PLACE_DENSITY = 0.72
+# Sign-off reads the slow corner with 12% more wire capacitance than the
+# flow's estimate, so repairs keep 25% of every capacitance limit in hand.
+export CAP_MARGIN = 25
+# The top's cells fill about half of the spine, its only open area. They
+# are spread at 0.6, because at 0.72 the clock tree's buffers found no room
+# among the configuration registers and legalization failed (DPL-0036).
+export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
@@ -78,14 +83,26 @@ export POST_DETAIL_PLACE_TCL = $(ACE_FLOW)/common/connect_supplies.tcl
 # The cells' fanout limit of 8 binds the tree too. The engines' clock pins
 # carry their insertion delay in the engines' timing views, so the tree
 # builder balances them against the top's own flops.
+# Every gated net gets a tree of its own, 103 of them, so the buffers are
+# sg13g2_buf_4 and _8 and clusters span 100 um, which keeps the tree to
+# about 2,100 buffers that legalization can place in the spine.
 export CTS_CLUSTER_SIZE = 8
-export CTS_CLUSTER_DIAMETER = 60
-export CTS_BUF_DISTANCE = 100
+export CTS_CLUSTER_DIAMETER = 100
+export CTS_BUF_LIST = sg13g2_buf_4 sg13g2_buf_8
+# The trunk runs on Metal4 to TopMetal1: Metal5 along the south channel and
+# TopMetal1 up the spine.
+export ACE_CLOCK_LAYERS = Metal4-TopMetal1
+export PRE_CTS_TCL = $(ACE_FLOW)/common/clock_rc.tcl
+# The trunk runs about 3 mm from the south-west corner to the engines, and
+# a buffer every 100 um gave 2,530 clock buffers, so they stand 200 um apart.
+export CTS_BUF_DISTANCE = 200
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(ACE_FLOW)/common/post_cts.tcl
 export ACE_SRAM_CLOCK_LEAD = 0.3
 export SETUP_SLACK_MARGIN = 0.05
-export HOLD_SLACK_MARGIN = 0.08
+# The engine's hold repair at 0.08 ns of margin missed by up to 0.05 ns at
+# sign-off's fast corner with minimum RC, so the margin is 0.2 ns here too.
+export HOLD_SLACK_MARGIN = 0.2
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(ACE_FLOW)/ace_top/engine_diodes.tcl

@@ -73,8 +73,10 @@ foreach {x0 y0 x1 y1} [list \
 # Both stand in R90 at the spine's south end. R90 turns the master's south
 # pin edge to the east, so each memory is followed by a channel for its
 # pins: u_sum, its channel, u_sumsq, its channel, then the south-east
-# engine. The channels hold the memories' tie cells (sum_ties.tcl), and a
-# soft blockage keeps the global placer's other cells out of them.
+# engine. Cells keep 14 um clear of the pin edge, as at the banks. Beyond
+# that the channels hold the memories' tie cells (sum_ties.tcl), and a soft
+# blockage keeps the global placer's other cells out of them.
+set pin_keepout 14.0
 set sum_master [[ord::get_db] findMaster RM_IHPSG13_1P_256x64_c2_bm_bist]
 set sum_width [expr {[$sum_master getHeight] / double($dbu)}]
 set pin_channel [expr {floor(($spine_right - $spine_left - 2 * $sum_width) / 2.0 / 0.48) * 0.48}]
@@ -82,7 +84,9 @@ set x $spine_left
 foreach name [lmap base {u_sum u_sumsq} {lindex [lsearch -all -inline [instances_of $block RM_IHPSG13_1P_256x64_c2_bm_bist] "$base.*"] 0}] {
     place_macro -macro_name $name -location [list $x $south_y] -orientation R90 -exact
     set box [[$block findInst $name] getBBox]
-    set channel [odb::dbBlockage_create $block [$box xMax] [$box yMin] [expr {[$box xMax] + round($pin_channel * $dbu)}] [$box yMax]]
+    set keepout_end [expr {[$box xMax] + round($pin_keepout * $dbu)}]
+    odb::dbBlockage_create $block [$box xMax] [$box yMin] $keepout_end [$box yMax]
+    set channel [odb::dbBlockage_create $block $keepout_end [$box yMin] [expr {[$box xMax] + round($pin_channel * $dbu)}] [$box yMax]]
     $channel setSoft
     set x [expr {$x + $sum_width + $pin_channel}]
 }

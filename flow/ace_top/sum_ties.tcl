@@ -1,13 +1,15 @@
 # SUM MEMORY TIE CELLS
 # About 200 pins of each memory are tied (BIST inputs, bit mask, delay
 # select), each by a tie cell of its own. Left to the placer they gather in
-# the spine and their nets run down the blocked pin channels, which
-# overflowed global routing. Each is fixed in its pin channel instead, on the
-# row of its pin, packed from the memory's edge outwards. This runs once the
-# rows are cut at the macros, since a row that holds a fixed cell is not cut.
+# the spine and their nets run down the pin channels, which overflowed
+# global routing. Each is fixed in its pin channel instead, on the row of
+# its pin, packed outwards from the 14 um keep-out at the pin edge. This
+# runs once the rows are cut at the macros, since a row that holds a fixed
+# cell is not cut.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set pin_channel_limit [expr {round(50.0 * $dbu)}]
+set pin_keepout [expr {round(14.0 * $dbu)}]
 
 set rows [dict create]
 foreach row [$block getRows] {
@@ -20,7 +22,7 @@ set fixed_ties 0
 set core_y0 [[$block getCoreArea] yMin]
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "RM_IHPSG13_1P_256x64_c2_bm_bist"} continue
-    set edge [[$inst getBBox] xMax]
+    set edge [expr {[[$inst getBBox] xMax] + $pin_keepout}]
     set next_free [dict create]
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
@@ -39,7 +41,7 @@ foreach inst [$block getInsts] {
         }
         set row ""
         foreach candidate [dict get $rows $row_y] {
-            if {[[$candidate getBBox] xMin] < $edge + $pin_channel_limit && [[$candidate getBBox] xMax] > $edge} {
+            if {[[$candidate getBBox] xMin] < $edge + $pin_channel_limit - $pin_keepout && [[$candidate getBBox] xMax] > $edge} {
                 set row $candidate
             }
         }
@@ -53,7 +55,7 @@ foreach inst [$block getInsts] {
         $tie setLocation $x $row_y
         $tie setPlacementStatus FIRM
         dict set next_free $row_y [expr {$x + [[$tie getMaster] getWidth]}]
-        if {[dict get $next_free $row_y] > $edge + $pin_channel_limit} {
+        if {[dict get $next_free $row_y] > $edge + $pin_channel_limit - $pin_keepout} {
             utl::error FLW 913 "Tie cells of [$inst getName] overflow its pin channel on row y = $row_y"
         }
         incr fixed_ties
