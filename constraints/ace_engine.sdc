@@ -23,13 +23,23 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
 # TEST CONTROLS
-# Functional mode holds both controls low and shift mode holds both high, as
-# the specification requires. The flow leaves them free so that shift paths
-# get hold repair too.
+# Functional mode holds both controls low. Shift mode holds scan_mode high
+# and leaves scan_en free, so that the scan enable's own paths to every
+# scan flop are timed there, at the shift period. The flow leaves both free
+# so that shift paths get hold repair too.
 if {!$scan_free} {
-    set scan_level [expr {$mode eq "shift" ? 1 : 0}]
-    set_case_analysis $scan_level [get_ports scan_en]
-    set_case_analysis $scan_level [get_ports scan_mode]
+    if {$mode eq "shift"} {
+        set_case_analysis 1 [get_ports scan_mode]
+    } else {
+        set_case_analysis 0 [get_ports scan_en]
+        set_case_analysis 0 [get_ports scan_mode]
+    }
+} else {
+    # The flow times the scan enable's tree to every scan flop at the
+    # functional period, which it never meets and never needs, and setup
+    # repair then spent its effort there. Sign-off times those paths in shift
+    # mode and never reads this branch.
+    set_false_path -setup -from [get_ports scan_en]
 }
 
 # ELECTRICAL

@@ -138,7 +138,19 @@ pin is at the south-west corner, so we plan:
      - about 4.4
 
 The top's tree is balanced against the engine latency that the engine's
-timing views give.
+timing views give. Both trees are the flow's, with the cells' fanout limit
+of 8 on every clock net. The engine's tree balances its gated branches
+against the free ones with chains of sg13g2_buf_16, which put its
+insertion at 2.0 to 2.6 ns in the routed engine's slow view, over the
+budget above. The top's tree is built from sg13g2_buf_4 and _8 and routed
+on Metal4 to TopMetal1, and is estimated with Metal5's resistance and
+capacitance, which is what the trunk sees on those layers.
+
+The SRAM clock pins sit at the early edge of the skew window. After the
+tree is built, each SRAM clock pin is moved up its branch, one buffer at a
+time, until it arrives 0.3 ns ahead of the mean flop arrival at the slow
+corner. That gives the read path 0.3 ns more and reduced the hold repair at
+the SRAM inputs.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -260,6 +272,14 @@ wrappers. The file list chooses the kit: ``rtl/ihp`` or ``rtl/sky130``.
 
 Full scan covers both domains. Each engine has two chains, the top's
 ``clk`` flops form chain 8 and its ``rd_clk`` flops chain 9. Chains are
-stitched by placement, never mix clocks and never end on a synchronizer's
-first stage. ``scan_mode`` forces the clock gates on and bypasses the reset
-synchronizers.
+stitched after global placement, in a serpentine over 20 um bands, never
+mix clocks and never split a synchronizer, whose second stage follows its
+first. Each chain starts behind a buffer at its ``scan_in`` port and ends on
+a flop with a reset, so that ``scan_out`` is known after reset in
+functional mode. ``scan_mode`` forces the clock gates on and bypasses the
+reset synchronizers.
+
+The ``func`` constraints hold ``scan_en`` and ``scan_mode`` at 0. The
+``shift`` constraints hold ``scan_mode`` at 1 and leave ``scan_en`` free, so
+that both its values and its own tree to every scan flop are timed at the
+shift period.

@@ -2,7 +2,7 @@
 set -euo pipefail
 
 if [[ $# -ne 2 ]]; then
-    echo "usage: flow/stage.sh ace_engine|ace_top synth|floorplan|global_place|place|abstract|cts|grt|route|final|views|timing|picture|ci_check" >&2
+    echo "usage: flow/stage.sh ace_engine|ace_top synth|floorplan|global_place|place|abstract|cts|grt|route|final|eco|views|timing|picture|ci_check" >&2
     exit 2
 fi
 level=$1
@@ -40,6 +40,10 @@ stage_settings() {
         cts) ;;
         *) skip="$skip|ACE_SRAM_CLOCK_LEAD" ;;
     esac
+    case $1 in
+        final) ;;
+        *) skip="$skip|ACE_ECO[A-Z_]*" ;;
+    esac
     grep -Ev "^export ($skip)=" "$objects/vars.sh"
 }
 
@@ -50,6 +54,10 @@ stage_settings() {
 place_hooks=("$root/flow/common/connect_supplies.tcl" "$root/flow/common/fastroute.tcl"
              "$root/flow/common/scan_stitch.tcl" "$root/flow/common/clock_rc.tcl" "$root"/flow/$level/*.tcl)
 handoff=$root/build/$level
+eco_results=$work/work/results/ihp-sg13g2/$level/eco
+eco=$(orfs_value ACE_ECO)
+final_results=$results
+[[ $eco == 1 ]] && final_results=$eco_results
 case $stage in
     synth)
         inputs=($(orfs_value VERILOG_FILES) $(find "$root/rtl" -maxdepth 1 -name '*.vh')
@@ -82,8 +90,12 @@ case $stage in
     final)
         inputs=("$results/5_route.odb" "$results/5_route.sdc" "${place_hooks[@]}")
         result=$results/6_final.gds ;;
+    eco)
+        inputs=("$results/6_final.odb" "$results/6_final.sdc" "$results/6_final.spef" $(orfs_value SDC_FILE)
+                "$root/flow/common/eco.tcl" "${place_hooks[@]}")
+        result=$eco_results/6_final.gds ;;
     views)
-        inputs=("$results/6_final.odb" "$results/6_final.gds" "$results/6_final.spef" "$results/1_2_yosys.v" "$results/scan_chains.txt"
+        inputs=("$final_results/6_final.odb" "$final_results/6_final.gds" "$final_results/6_final.spef" "$results/1_2_yosys.v" "$results/scan_chains.txt"
                 $(orfs_value SDC_FILE))
         result=$handoff/$level.lef ;;
     timing|picture)
@@ -100,6 +112,7 @@ esac
 
 case $stage in
     synth|floorplan|cts|grt|route|final) settings=$stage ;;
+    eco) settings=final ;;
     abstract|views) settings=generate_abstract ;;
     *) settings=place ;;
 esac
@@ -107,6 +120,7 @@ esac
 # level that start together take turns here.
 exec 9>"$reports/settings.lock"
 flock 9
+mkdir -p "$(dirname "$result")"
 stage_settings $settings > "$result.settings"
 key=$( (cat "$result.settings" "${inputs[@]}") | sha256sum | cut -c1-32)
 flock -u 9
@@ -149,20 +163,33 @@ case $stage in
     final)
         "${orfs[@]}" do-finish
         "${orfs[@]}" do-gds ;;
+    eco)
+        # The timing ECO starts from the routed database in a flow variant
+        # of its own, whose final report and GDS are then made as usual.
+        mkdir -p "$eco_results"
+        for view in odb sdc spef; do
+            cp "$results/6_final.$view" "$eco_results/6_0_source.$view"
+        done
+        "${orfs[@]}" FLOW_VARIANT=eco RUN_SCRIPT="$root/flow/common/eco.tcl" RUN_LOG_NAME_STEM=6_0_eco run
+        "${orfs[@]}" FLOW_VARIANT=eco do-6_report
+        cp "$eco_results/6_1_fill.sdc" "$eco_results/6_final.sdc"
+        "${orfs[@]}" FLOW_VARIANT=eco do-gds ;;
     views)
         # The hand-off views of the routed block: one session per corner, so
         # that each view keeps its own clock to output.
+        variant=base
+        [[ $eco == 1 ]] && variant=eco
         mkdir -p "$handoff"
         for corner in slow typ fast; do
-            "${orfs[@]}" ABSTRACT_SOURCE=6_final CORNERS=$corner do-generate_abstract
-            cp "$results/${level}_$corner.lib" "$handoff/"
+            "${orfs[@]}" FLOW_VARIANT=$variant ABSTRACT_SOURCE=6_final CORNERS=$corner do-generate_abstract
+            cp "$final_results/${level}_$corner.lib" "$handoff/"
         done
-        cp "$results/$level.lef" "$handoff/"
-        cp "$results/6_final.odb" "$handoff/final.odb"
-        cp "$results/6_final.gds" "$handoff/final.gds"
-        cp "$results/6_final.v" "$handoff/final.v"
-        cp "$results/6_final.sdc" "$handoff/final.sdc"
-        cp "$results/6_final.spef" "$handoff/final.spef"
+        cp "$final_results/$level.lef" "$handoff/"
+        cp "$final_results/6_final.odb" "$handoff/final.odb"
+        cp "$final_results/6_final.gds" "$handoff/final.gds"
+        cp "$final_results/6_final.v" "$handoff/final.v"
+        cp "$final_results/6_final.sdc" "$handoff/final.sdc"
+        cp "$final_results/6_final.spef" "$handoff/final.spef"
         cp "$results/1_2_yosys.v" "$handoff/synth.v"
         cp "$results/scan_chains.txt" "$handoff/scan_chains.txt"
         QT_QPA_PLATFORM=offscreen ACE_DB=$handoff/final.odb ACE_PICTURE=$handoff/$level.png \

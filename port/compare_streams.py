@@ -191,11 +191,14 @@ def main():
     parser = argparse.ArgumentParser(description="Compare the result streams of the sky130 and IHP netlists.")
     parser.add_argument("--design", default="designs/ace_top.json")
     parser.add_argument("--sky130", required=True, help="folder of the sky130 streams")
-    parser.add_argument("--ihp", required=True, help="folder of the IHP streams")
+    parser.add_argument("--ihp", help="folder of the IHP streams, left out to run the sky130 netlist alone")
     parser.add_argument("--sky130-sim", help="simulator of the sky130 reference netlist")
     parser.add_argument("--ihp-sim", help="simulator of the IHP netlist")
     parser.add_argument("--jobs", type=int, default=4)
     args = parser.parse_args()
+
+    if args.ihp is None and (args.ihp_sim or not args.sky130_sim):
+        parser.error("without --ihp, give --sky130-sim and no --ihp-sim")
 
     try:
         runs, period = bench_runs(args.design)
@@ -224,6 +227,12 @@ def main():
             print(f"{label:6} {name:40} {seconds:8.1f} s  {problem or 'BENCH PASS'}")
             if problem:
                 failures.append(f"{label} run {name}: {problem}")
+
+    if args.ihp is None:
+        for reason in failures:
+            print(f"fail: {reason}")
+        print("STREAMS NOT WRITTEN" if failures else "STREAMS WRITTEN")
+        return 1 if failures else 0
 
     # STREAMS RUN BY RUN
     differences = []

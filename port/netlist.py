@@ -32,7 +32,10 @@ def _strip(text):
 
 
 def _name(token):
-    return token[1:] if token.startswith("\\") else token
+    # OpenROAD may write a bus index inside an escaped name as \[0\].
+    if token.startswith("\\"):
+        return token[1:].replace("\\[", "[").replace("\\]", "]")
+    return token
 
 
 def _is_name(token):

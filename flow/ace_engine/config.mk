@@ -83,3 +83,15 @@ export HOLD_SLACK_MARGIN = 0.2
 # ROUTING
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 export SKIP_REPORT_METRICS = 1
+
+# TIMING ECO
+# Sign-off of the routed engine missed hold by up to 0.06 ns on a dozen scan
+# hops between gated and free clock branches, setup by 0.05 ns on one path
+# and the typical clock-pin slew on one flop. They are repaired on the
+# routed database (flow/common/eco.tcl). The ECO reads the nominal
+# extraction, where that setup path still had 0.26 ns, so its setup margin
+# stands for sign-off's 12% more capacitance at the slow corner.
+export ACE_ECO = 1
+export ACE_ECO_SETUP_MARGIN = 0.35
+export ACE_ECO_HOLD_MARGIN = 0.1
+export ACE_ECO_CLOCK_SLEW = 0.15

@@ -1,0 +1,112 @@
+# TIMING ECO ON THE ROUTED DATABASE
+# Sign-off of the routed block found a few hold and setup misses that the
+# flow's estimates did not show. They are repaired here on the routed
+# database with its extracted parasitics. Only new and resized cells move,
+# only their nets are routed again, and the fill is laid anew.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_0_source.odb 6_0_source.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# CONSTRAINTS AND PARASITICS
+# The extraction is the flow's nominal one for both corners, so the margins
+# cover sign-off's 12% of capacitance either way.
+set ::clock_tree_built 1
+source $::env(ACE_SDC)
+set_propagated_clock [all_clocks]
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/6_0_source.spef
+}
+report_worst_slack -max
+report_worst_slack -min
+
+# REPAIR
+set block [ord::get_db_block]
+remove_fillers
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [$inst getMaster] [$inst getLocation]]
+    if {![$inst isFixed]} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+global_route -start_incremental
+
+# CLOCK PIN SLEW
+# A flop that the tree builder hung straight on a long branch net saw a
+# clock slew of 159 ps at the typical corner, against 150. Each register
+# clock pin over ACE_ECO_CLOCK_SLEW at the slow corner gets a buffer of its
+# own beside it.
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
+set slow_pins 0
+foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max] <= $::env(ACE_ECO_CLOCK_SLEW)} continue
+    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+    set net [$iterm getNet]
+    set buffer [odb::dbInst_create $block $buffer_master "clock_slew_buffer_$slow_pins"]
+    set local [odb::dbNet_create $block "clock_slew_net_$slow_pins"]
+    $local setSigType CLOCK
+    lassign [$inst getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $local
+    $iterm connect $local
+    incr slow_pins
+}
+utl::info FLW 942 "Buffered $slow_pins register clock pins over $::env(ACE_ECO_CLOCK_SLEW) ns of slew"
+
+repair_timing -setup_margin $::env(ACE_ECO_SETUP_MARGIN) -hold_margin $::env(ACE_ECO_HOLD_MARGIN) -verbose
+
+# Legalize the new cells and the resized ones around the locked rest
+set changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [$inst getMaster]} {
+        $inst setPlacementStatus PLACED
+        lappend changed $inst
+    }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+        $inst setPlacementStatus PLACED
+    }
+}
+utl::info FLW 940 "ECO changed [llength $changed] cells"
+
+# Nets whose pins changed are routed again
+set nets [dict create]
+foreach name [dict keys $before] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [string match clock_slew_net_* [$net getName]]} {
+            dict set nets [$net getName] $net
+        }
+    }
+}
+foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set nets [$net getName] $net
+        }
+    }
+}
+dict for {name net} $nets {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+utl::info FLW 941 "ECO reroutes [dict size $nets] nets"
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
+check_antennas
+
+# FILL AND SUPPLIES
+filler_placement $::env(FILL_CELLS)
+global_connect
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
