@@ -139,7 +139,14 @@ case $stage in
         "${orfs[@]}" synth
         "${orfs[@]}" do-synth-report ;;
     floorplan)
-        "${orfs[@]}" do-floorplan ;;
+        "${orfs[@]}" do-floorplan
+        # scan_replace in the floorplan hook drops the pins from every path
+        # exception that names them, so a crossing's false hold path from
+        # one clock to a synchronizer became one from that clock to
+        # everything. The names do not change, so the constraints as
+        # synthesis wrote them go on to placement instead.
+        cp "$results/1_synth.sdc" "$results/2_1_floorplan.sdc"
+        cp "$results/1_synth.sdc" "$results/2_floorplan.sdc" ;;
     global_place)
         "${orfs[@]}" do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp ;;
     place)

@@ -100,11 +100,25 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(ACE_FLOW)/common/post_cts.tcl
 export ACE_SRAM_CLOCK_LEAD = 0.3
 export SETUP_SLACK_MARGIN = 0.05
-# The engine's hold repair at 0.08 ns of margin missed by up to 0.05 ns at
-# sign-off's fast corner with minimum RC, so the margin is 0.2 ns here too.
-export HOLD_SLACK_MARGIN = 0.2
+# A hold margin of 0.2 ns put 5,307 hold buffers into the spine after the
+# tree, which legalization could not place (DPL-0036), so the top repairs to
+# 0.05 ns and leaves what extraction shows to a timing ECO.
+export HOLD_SLACK_MARGIN = 0.05
 
 # ROUTING
+# Setup repair after global routing crashed (signal 11 in repairSetup) on the
+# flow's paths from the free scan_mode through the reset bypass into the
+# readout flops' resets, which sign-off never times. Repair after global
+# routing is left out, and the routed top is repaired by the timing ECO.
+export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(ACE_FLOW)/ace_top/engine_diodes.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 export SKIP_REPORT_METRICS = 1
+
+# TIMING ECO
+# As in the engine: the routed top is repaired on its extraction, with the
+# margins standing for sign-off's 12% of capacitance either way.
+export ACE_ECO = 1
+export ACE_ECO_SETUP_MARGIN = 0.35
+export ACE_ECO_HOLD_MARGIN = 0.1
+export ACE_ECO_CLOCK_SLEW = 0.15

@@ -106,11 +106,24 @@ estimate_parasitics -placement
 
 # TIMING REPAIR WITH THE TREE
 repair_timing_helper
-detailed_placement
+detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
 check_placement -verbose
 estimate_parasitics -placement
 report_tns
 report_wns
 report_worst_slack -min
+
+# CLOCK NET RULES
+# The tree's root nets carry a non-default rule, and global routing of the
+# top stopped on one of them after repair (GRT-0183, heap underflow in 3D
+# maze routing). The clock nets are routed with the default rule instead.
+set ruled 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+        incr ruled
+    }
+}
+utl::info FLW 924 "Removed the non-default rule from $ruled clock nets"
 
 source $::env(ACE_FLOW)/common/connect_supplies.tcl
