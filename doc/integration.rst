@@ -8,11 +8,37 @@ plan and budgets are in *Implementation plan*.
 Views
 -----
 
-``make views`` builds, for each level, the GDS, the LEF abstract, Liberty
-for the slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V,
--40 C) corners, the netlist, the SPEF per corner and the SDC of each mode.
-The Liberty views of the engine are written one corner to a session, so
-that the fast view keeps its own clock-to-output delays.
+``make views`` builds, for each level, in ``build/ace_engine`` and
+``build/ace_top``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - file
+     - contents
+   * - ``final.gds``
+     - layout, streamed after the last database edit
+   * - ``NAME.lef``
+     - abstract of the routed block
+   * - ``NAME_slow.lib``, ``NAME_typ.lib``, ``NAME_fast.lib``
+     - timing views at 1.08 V 125 C, 1.20 V 25 C and 1.32 V -40 C, each
+       written in a session of its own so that the fast view keeps its own
+       clock-to-output delays
+   * - ``final.v``
+     - netlist, without fill and other physical-only cells
+   * - ``final.spef``
+     - the flow's nominal extraction
+   * - ``final.sdc``
+     - the flow's constraints as the last stage wrote them
+   * - ``scan_chains.txt``
+     - each scan chain's ports, clock, length and flops in shift order
+
+The constraints to sign off with are ``constraints/ace_top.sdc`` and
+``constraints/ace_engine.sdc``, one file a level for both modes, which
+picks its mode from ``SIGNOFF_MODE`` (``func`` or ``shift``). Sign-off's own
+extraction at the slow corner (maximum RC) and the fast corner (minimum RC)
+is left in ``build/signoff/NAME/parasitics``.
 
 Placement in the chip
 ---------------------
@@ -62,6 +88,34 @@ Each reset may be applied alone. After a core reset, ``frame_ready``
 stays low while the sum memories are cleared (256 cycles), and the result
 port pauses until the FIFO flush handshake has finished, which needs both
 clocks running.
+
+Test
+----
+
+Scan runs at 25 MHz with ``scan_mode`` and ``scan_en`` high and both resets
+held inactive. ``scan_mode`` forces every clock gate open and hands the
+reset synchronizers' outputs to the reset pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - chain
+     - clock
+     - length
+     - path
+   * - 0 to 7
+     - ``clk``
+     - 2,717
+     - through the engines, two chains each, ``u_engine_0`` on chains 0 and 1
+   * - 8
+     - ``clk``
+     - 5,381
+     - the top's ``clk`` flops
+   * - 9
+     - ``rd_clk``
+     - 104
+     - the top's ``rd_clk`` flops
 
 Port timing
 -----------

@@ -95,3 +95,60 @@ and lays the fill anew.
    [INFO FLW-0940] ECO changed 52 cells
    [INFO FLW-0941] ECO reroutes 105 nets
    [INFO DRT-0199]   Number of violations = 0.
+
+Top
+---
+
+The top's flow met five problems on the way to routing, each fixed before
+the next run:
+
+- Detailed placement left 50 cells off the rows beside the sum memories
+  after the placement optimizer (DPL-0200, then DPL-0006). The optimizer is
+  not run at the top (``ENABLE_DPO`` 0).
+- About 200 pins of each sum memory are tied off. Their tie cells are now
+  fixed on the row of their pin, 14 um out from the pin edge, instead of
+  gathering in the spine (``flow/ace_top/sum_ties.tcl``).
+- The stock tree gave 2,530 sg13g2_buf_16 for 103 gated nets, and a 1.1 ns
+  segment on the 3 mm root wire from the south-west pin, because the clock
+  wires were estimated with the platform's mean of the lower layers.
+  Legalization then failed (DPL-0036). With clusters of 100 um, sg13g2_buf_4
+  and _8, the clock nets routed on Metal4 to TopMetal1 and estimated with
+  Metal5's resistance and capacitance, the mean flop arrival after the tree
+  fell from 5.84 to 4.59 ns in two trial runs on the same placement, and
+  legalization passed.
+- Global routing overflowed around the engines' port bands in the spine and
+  in the west middle channel (1,205 congestion markers). The top now keeps
+  less of each layer in hand (0.3 on Metal2, 0.15 on Metal3, 0.05 above),
+  and global routing ends with no overflow:
+
+  .. code-block:: text
+
+     Metal2          210450         95158           45.22%             0 /  0 /  0
+     Metal3          329796        135965           41.23%             0 /  0 /  0
+     Metal4          293517        105815           36.05%             0 /  0 /  0
+     Metal5          402266         57747           14.36%             0 /  0 /  0
+     TopMetal1        47299         12552           26.54%             0 /  0 /  0
+
+- The flow's hold repair after the tree found no hold path at all
+  (``worst slack min INF``). The cause is in the flow: ``scan_replace`` in
+  the floorplan hook drops the pins of every path exception that names
+  them, so the crossings' ``set_false_path -hold -from [get_clocks clk] -to
+  <synchronizer>`` became ``set_false_path -hold -from [get_clocks clk]``
+  in every constraints file that the flow wrote after it. The stage script
+  now hands synthesis's constraints on to placement. Sign-off reads the
+  project's constraints afresh and was never affected.
+
+With correct constraints, a hold margin of 0.2 ns found 5,783 endpoints
+and inserted 5,307 hold buffers, which legalization could not place, so the
+top repairs to 0.05 ns after the tree (919 buffers) and leaves the rest to
+the timing ECO on the routed top. Setup repair after global routing crashed
+(signal 11 in repairSetup) on paths from the free ``scan_mode`` through the
+reset bypass into the readout flops' resets, which the flow times and
+sign-off never does, so that repair is left out at the top.
+
+The flow's constraints leave ``scan_en`` and ``scan_mode`` free so that
+shift paths get hold repair. ``scan_en``'s own tree was then timed at the
+functional period, where setup repair made no progress in ten minutes (WNS -4.87 ns on 6,915 endpoints), so the flow branch
+of the constraints now cuts setup from ``scan_en``; sign-off times that tree
+in shift mode. ``scan_mode``'s paths through the reset bypass are still
+timed in the flow, and holding ``scan_mode`` at 0 there is the next change.

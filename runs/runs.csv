@@ -9,3 +9,10 @@ place-1,ace_top,synth,,,,,,360489,15543,synthesis 08:04 with the sum capture reg
 place-1,ace_top,place,0.688,0.000,-0.498,54625,not run,11166650,23235,08:07; soft blockages over the channels; u_sumsq pins against u_engine_3
 place-1,ace_top,floorplan,,,,,,11140683,,09:02; die 3661.92 x 3254.58; area includes engines and sum memories
 place-1,ace_top,place,0.665,0.000,-0.489,36379,not run,11166420,23206,09:02; pin channels east of each sum memory; own area 50%; overflow is u_sumsq tie nets over u_engine_3
+route-1,ace_engine,place,,,,0,,,,10:55; outline 1924.32 x 1360.80; scan chains stitched after global placement (2 x 2717 flops)
+route-1,ace_engine,route,,,,0,0,,,11:47; routed with no violation; first sign-off: hold -0.045 ns (fast) on 17 endpoints, SRAM A_DOUT 78 fF against 64, one clock buffer with fanout 16, scan_in[1] unbuffered
+route-1,ace_engine,route,,,,0,0,877422,54471,12:21; 25% capacitance margin, 0.2 ns hold margin, clock nets split to 8 loads; 57.0% utilization; sign-off: hold -0.057 ns (fast, 12 endpoints), setup -0.045 ns (1 endpoint), typical clock-pin slew 158.8 ps on one flop
+route-1,ace_engine,eco,,,,,0,,,12:50; timing ECO on the routed engine: 1 clock-pin buffer, 1 resize, 50 hold buffers, 105 nets rerouted with no violation
+route-1,ace_top,cts,-3.11,-3084.79,,,,,,13:27; hold repair found no path, because the flow's rewritten constraints had lost the crossings' pins (scan_replace) and held no hold path anywhere
+route-1,ace_top,cts,,,,,,,,13:33; constraints from synthesis: 5783 hold endpoints under the 0.2 ns margin, 5307 hold buffers, legalization failed (DPL-0036)
+route-1,ace_top,grt,,,,0,,,,13:37; hold margin 0.05 ns: 919 hold buffers after the tree; no global-route overflow with the top's own layer adjustments; repair after global routing crashed (signal 11) and is left out

@@ -7,6 +7,12 @@ synth = "build/ace_top/synth.v"
 odb = "build/ace_top/final.odb"
 gds = "build/ace_top/final.gds"
 
+# The kit's extra rules ran 80 minutes on one engine alone. The top holds
+# four, so it runs the main rules only, as a release of over 10,000 cells
+# does. The engine's own runs keep the extra rules.
+[decks]
+extra_rules = false
+
 [[mode]]
 name = "func"
 sdc = ["constraints/ace_top.sdc"]
