@@ -62,10 +62,12 @@ include scripts/flat_timing.mk
 .PHONY: own-checks own-checks-selftest check-floorplan-final
 
 check-floorplan-final:
-	ACE_LEGALIZED=1 ACE_ODB=build/ace_engine/final.odb ACE_LEVEL=ace_engine ACE_CONFIG=flow/ace_engine/config.mk \
-	    openroad -no_init -exit scripts/check_floorplan.tcl
-	ACE_LEGALIZED=1 ACE_ODB=build/ace_top/final.odb ACE_LEVEL=ace_top ACE_CONFIG=flow/ace_top/config.mk \
-	    openroad -no_init -exit scripts/check_floorplan.tcl
+	@status=0; \
+	for level in ace_engine ace_top; do \
+	    ACE_LEGALIZED=1 ACE_ODB=build/$$level/final.odb ACE_LEVEL=$$level ACE_CONFIG=flow/$$level/config.mk \
+	        openroad -no_init -exit scripts/check_floorplan.tcl || status=1; \
+	done; \
+	exit $$status
 
 own-checks:
 	@failed=""; \

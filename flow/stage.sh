@@ -110,6 +110,11 @@ case $stage in
         exit 2 ;;
 esac
 
+if [[ $stage == eco && $eco != 1 ]]; then
+    echo "$level eco: ACE_ECO is not set, no timing ECO"
+    exit 0
+fi
+
 case $stage in
     synth|floorplan|cts|grt|route|final) settings=$stage ;;
     eco) settings=final ;;

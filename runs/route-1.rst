@@ -152,3 +152,57 @@ functional period, where setup repair made no progress in ten minutes (WNS -4.87
 of the constraints now cuts setup from ``scan_en``; sign-off times that tree
 in shift mode. ``scan_mode``'s paths through the reset bypass are still
 timed in the flow, and holding ``scan_mode`` at 0 there is the next change.
+
+Engine sign-off
+---------------
+
+The whole run on the engine after the ECO (started at 12:52, 91 minutes,
+most of it the kit's extra DRC rules) passed every check. Its only
+failures were rows of the pending list under which nothing failed any
+more, and the record, since no run had been recorded. The figures were
+then recorded by a run of the timing, layout and bench checks
+(``runs/signoff.csv``), and the pending list was cut down to the top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - second run (12:21 database)
+     - after the ECO
+   * - setup slack, func, slow
+     - -0.045 ns
+     - +0.111 ns
+   * - hold slack, fast
+     - -0.057 ns
+     - +0.078 ns
+   * - clock-pin slew, typical
+     - 158.8 ps (1 pin over 150)
+     - 75.4 ps at most
+   * - placed cells
+     - 54,471
+     - 54,522
+   * - utilization
+     - 57.0%
+     - 57.1%
+   * - power, workload
+     - passed (figure not kept)
+     - 39.4 mW
+   * - static IR drop
+     - passed (figure not kept)
+     - 0.06%
+   * - DRC (main and extra rules), LVS
+     - not finished
+     - 0 markers, clean
+
+The engine's clock arrives at its registers 2.69 ns after its pin at the
+slow corner (mean), with 0.53 ns of skew inside the engine. Its own
+checks on the final netlist and GDS passed: both scan chains shift 2,717
+bits with the right data, no control output is unknown after reset, and no
+TopMetal2 shape is drawn.
+
+.. code-block:: text
+
+   scan_in[0] -> scan_out[0] ace_engine chain 0 on clk: expected 2717, measured 2717 PASS
+   FOUR STATE PASS: 5 control outputs known on every edge for 400 clk cycles after reset
+   TM2 SPACING PASS: 0 TopMetal2 shapes, 0 wider than 5.0 um. No TopMetal2 shape is drawn in ace_engine

@@ -29,7 +29,7 @@ export ADDITIONAL_LIBS = $(SRAM_DIR)/lib/$(SUM)_slow_1p08V_125C.lib $(ENGINE_DIR
 export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(SUM)_typ_1p20V_25C.lib $(ENGINE_DIR)/ace_engine_typ.lib
 export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(SUM)_slow_1p08V_125C.lib $(ENGINE_DIR)/ace_engine_slow.lib
 export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(SUM)_fast_1p32V_m55C.lib $(ENGINE_DIR)/ace_engine_fast.lib
-export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SUM).gds
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SUM).gds $(ENGINE_DIR)/final.gds
 export CORNERS ?= slow fast
 export LIB_FILES = $(SLOW_LIB_FILES)
 
@@ -102,23 +102,15 @@ export ACE_SRAM_CLOCK_LEAD = 0.3
 export SETUP_SLACK_MARGIN = 0.05
 # A hold margin of 0.2 ns put 5,307 hold buffers into the spine after the
 # tree, which legalization could not place (DPL-0036), so the top repairs to
-# 0.05 ns and leaves what extraction shows to a timing ECO.
+# 0.05 ns.
 export HOLD_SLACK_MARGIN = 0.05
 
 # ROUTING
 # Setup repair after global routing crashed (signal 11 in repairSetup) on the
 # flow's paths from the free scan_mode through the reset bypass into the
 # readout flops' resets, which sign-off never times. Repair after global
-# routing is left out, and the routed top is repaired by the timing ECO.
+# routing is left out.
 export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(ACE_FLOW)/ace_top/engine_diodes.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 export SKIP_REPORT_METRICS = 1
-
-# TIMING ECO
-# As in the engine: the routed top is repaired on its extraction, with the
-# margins standing for sign-off's 12% of capacitance either way.
-export ACE_ECO = 1
-export ACE_ECO_SETUP_MARGIN = 0.35
-export ACE_ECO_HOLD_MARGIN = 0.1
-export ACE_ECO_CLOCK_SLEW = 0.15
