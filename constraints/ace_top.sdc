@@ -106,6 +106,13 @@ set_input_delay {*}$outside -min 0.0 [get_ports rd_rst_n]
 set_max_delay $rd_clk_period -ignore_clock_latency -from [get_ports rd_rst_n]
 set_false_path -hold -from [get_ports rd_rst_n]
 
+# CONSTANT ENGINE OUTPUTS
+# Bits 31 and 63 of every ring record word are 0, since each P(j) is below
+# 2^31, so the engines drive them from tie cells and their timing views have
+# no arc for them. They are held at 0 here, and the boundary flops that take
+# them are then constant instead of unconstrained.
+set_case_analysis 0 [get_pins {u_engine_*/res_data[31] u_engine_*/res_data[63]}]
+
 # RESULT FIFO CROSSINGS
 # Each crossing is named by the first stage of its synchronizer and bounded
 # from the launching clock, because synthesis merges the top Gray bit with

@@ -206,3 +206,54 @@ TopMetal2 shape is drawn.
    scan_in[0] -> scan_out[0] ace_engine chain 0 on clk: expected 2717, measured 2717 PASS
    FOUR STATE PASS: 5 control outputs known on every edge for 400 clk cycles after reset
    TM2 SPACING PASS: 0 TopMetal2 shapes, 0 wider than 5.0 um. No TopMetal2 shape is drawn in ace_engine
+
+Top sign-off
+------------
+
+The top was routed at 14:40 with no router violation and no antenna
+violation after five rounds of antenna repair, and its whole sign-off run
+started at 14:44 on that database, without an ECO. It judged the top with
+the engines by their routed views:
+
+.. code-block:: text
+
+   fail setup/func/slow_1p08V_125C: -2.0931 ns ... u_merger.word_valid to u_merger.word_data[63]; 179 of 11914 endpoints miss
+   fail recovery/func/slow_1p08V_125C: -1.4966 ns, rst_n to u_core_reset.stage_2/RESET_B; 2 of 919 endpoints miss
+   fail hold/func/slow_1p08V_125C: -0.34234 ns, u_engine_2/res_data[34] to u_store.boundary[2].word[34]/D; 71 of 11899 endpoints miss
+   fail hold/func/fast_1p32V_m40C: -0.058846 ns ... 117 of 11899 endpoints miss
+   fail slew/func/slow_1p08V_125C: 62 pins over; worst u_store.entry[1].word[1].u_gate.u_cell/GATE 3.297 ns (at most 2.507)
+   fail capacitance/func/slow_1p08V_125C: 9 pins over; worst u_input.skid_data[114]/Q 368.7 fF (at most 300)
+   fail slew/func/typ_1p20V_25C: 361.84 ps (at most 150), u_input.skid_data[113]/CLK; 21 of 5485 pins over
+   fail endpoints/func: 8 endpoints are unconstrained: u_store.boundary[0].word[31]/D ...
+   fail unlisted/func: 833 crossings with no [[crossing]] entry
+
+Most of these are what repair after global routing would have fixed, which
+the top could not run. The unconstrained endpoints take the engines' bits
+31 and 63, which are constant 0 and have no arc in the engine's view; the
+constraints now hold those pins at 0. The crossing entries were written
+from the run's drafts: the result FIFO's Gray pointers and handshake levels
+into synchronizers, the FIFO words as qualified data, both resets, the raw
+resets in shift mode, and the engines' constant bits. LVS at the top waits
+for a passing whole run of the engine, which was running at the same time.
+
+The project's flat timing of both levels (``make flat-timing
+clock-tree-check`` on sign-off's netlists and extraction of this run) gave:
+
+.. code-block:: text
+
+   mode   corner           setup WNS  setup TNS  failing  hold WNS  hold TNS  failing
+   func   slow_1p08V_125C     -2.305   -139.136      238    -0.680   -35.169      229
+   func   fast_1p32V_m40C      2.427      0.000        0    -0.284   -23.119      509
+   mode   corner           clock   sinks  late min  insertion  skew   result
+   func   slow_1p08V_125C  clk     27135     4.426      6.322  1.896  FAIL
+   func   slow_1p08V_125C  rd_clk    104     1.719      1.774  0.059  PASS
+   func   fast_1p32V_m40C  clk     27135     2.040      2.744  0.704  FAIL
+
+The clock misses its insertion target by 1.2 ns and its skew target by
+1.2 ns at the slow corner. The engines' own trees take 2.0 to 2.7 ns,
+because the tree builder balances their gated branches against the free
+ones with chains of up to 13 buffers, and the top's trunk from the
+south-west corner adds 2 ns more. The latest sinks are the top's input
+skid flops, whose clock slew was 362 ps. The next pass needs a shorter
+engine tree (gated branches balanced by placement of the gates, not by
+delay chains) and a trunk of its own from the corner.

@@ -46,3 +46,40 @@ name = ["scan_*"]
 modes = ["func"]
 input_pct = [0.0, 40.0]
 output_pct = [0.0, 40.0]
+
+# CLOCK DOMAIN CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_result_write.write_gray", "u_result_write.write_pointer[3]", "u_result_write.flush_request",
+        "u_result_read.read_gray", "u_result_read.read_pointer[3]", "u_result_read.taken_gray",
+        "u_result_read.flush_ack", "u_result_read.reset_flag"]
+reason = "the result FIFO's Gray pointers (synthesis merges their top bits with the binary pointers'), the two-bit Gray count of records taken, and the flush request, acknowledge and readout reset levels, each into a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_result_write.entry[*].value"]
+to = ["u_result_read.remaining", "u_result_read.result_data", "u_result_read.result_last"]
+reason = "result FIFO words, read in rd_clk only after the write pointer has passed its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "core reset, asserted at once and released through u_core_reset"
+
+[[crossing]]
+scheme = "reset"
+from = ["rd_rst_n"]
+modes = ["func"]
+reason = "readout reset, asserted at once and released through u_read_reset"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "rd_rst_n"]
+modes = ["shift"]
+reason = "in shift mode scan_mode hands the raw resets to every flop's reset pin, and both resets are held inactive while the chains shift"
+
+[[crossing]]
+scheme = "static"
+from = ["u_engine_*.res_data[31]", "u_engine_*.res_data[63]"]
+reason = "constant 0 in the engine, since each P(j) is below 2^31, so the engine's timing view has no arc for these bits"

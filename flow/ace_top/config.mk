@@ -114,3 +114,12 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(ACE_FLOW)/ace_top/engine_diodes.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 export SKIP_REPORT_METRICS = 1
+
+# TIMING ECO
+# The top's first sign-off run found slew, capacitance, setup and hold
+# misses that repair after global routing would have seen, so the routed
+# top is repaired on its extraction as the engine is (flow/common/eco.tcl).
+export ACE_ECO = 1
+export ACE_ECO_SETUP_MARGIN = 0.1
+export ACE_ECO_HOLD_MARGIN = 0.1
+export ACE_ECO_CLOCK_SLEW = 0.15

@@ -8,9 +8,13 @@ load_design 6_0_source.odb 6_0_source.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # CONSTRAINTS AND PARASITICS
+# The constraints are sign-off's functional mode, not the flow's with free
+# test controls, whose paths through the reset bypass no repair can meet.
 # The extraction is the flow's nominal one for both corners, so the margins
 # cover sign-off's 12% of capacitance either way.
 set ::clock_tree_built 1
+set ::env(ACE_SCAN_FREE) 0
+set ::env(SIGNOFF_MODE) func
 source $::env(ACE_SDC)
 set_propagated_clock [all_clocks]
 foreach corner $::env(CORNERS) {
@@ -40,7 +44,13 @@ set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
 set slow_pins 0
 foreach pin [all_registers -clock_pins] {
     if {[get_property $pin slew_max] <= $::env(ACE_ECO_CLOCK_SLEW)} continue
-    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    # The database escapes the brackets of bus-bit flop names
+    set name [get_full_name [get_cells -of_objects $pin]]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+    }
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
     set iterm [$inst findITerm [get_property $pin lib_pin_name]]
     set net [$iterm getNet]
     set buffer [odb::dbInst_create $block $buffer_master "clock_slew_buffer_$slow_pins"]
@@ -56,6 +66,9 @@ foreach pin [all_registers -clock_pins] {
 }
 utl::info FLW 942 "Buffered $slow_pins register clock pins over $::env(ACE_ECO_CLOCK_SLEW) ns of slew"
 
+# Slew and capacitance first, since repair after global routing is left
+# out at the top
+repair_design -cap_margin 25 -slew_margin 10
 repair_timing -setup_margin $::env(ACE_ECO_SETUP_MARGIN) -hold_margin $::env(ACE_ECO_HOLD_MARGIN) -verbose
 
 # Legalize the new cells and the resized ones around the locked rest

@@ -11,60 +11,75 @@ out 64 bits wide on an asynchronous readout clock. Four hardened engine
 partitions (`ace_engine`, four 512 x 64 frame banks each) sit in a top
 (`ace_top`) with two 256 x 64 sum memories.
 
-![Top with its four engines after placement](runs/place-1-ace_top.png)
+![Routed top with its four engines](runs/route-1-ace_top.png)
 
-**Status: not signed off.** The RTL, testbench, constraints and both
-levels through placement are in place; clock trees, routing, GDS and the
-whole sign-off run are the next step. Figures below are from the commit
-that this README belongs to; each names the run that gave it.
+**Status: not signed off.** Both levels are routed to GDS by the committed
+flow. The engine's whole sign-off run and the top's are recorded in
+`runs/route-1.rst`, with every miss in `signoff/pending`. Figures below
+name the run that gave them.
 
 ## Targets
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 115 MHz (8.695 ns) | placed WNS at the slow corner in func: engine +0.40 ns, top +0.67 ns | runs/place-1.rst |
-| readout clock | 62.5 MHz, asynchronous | constrained; included in the top's placed WNS | runs/place-1.rst |
-| scan shift | 25 MHz | constrained; not timed at placement | |
-| setup / hold uncertainty | 0.26 ns / 50 ps | in the SDC of both levels | constraints/ |
-| frame stream delays | 3.9 ns in and out | in the SDC, not yet judged by sign-off | |
-| readout stream delays | 6.4 ns in and out | in the SDC, not yet judged by sign-off | |
-| scan port delays | 40% of the shift period | in the SDC, not yet judged by sign-off | |
-| clock insertion delay | at most 5.1 ns over both levels | not measured yet (no clock tree) | |
-| clock skew | at most 0.7 ns over both levels | not measured yet | |
-| partition utilization | 53% | engine 51.0%, top's own area 49.8% (placed) | runs/floorplan-check.rst |
-| channels between partitions | at most 50 um | 49.1 um (west and east channels) | runs/floorplan-check.rst |
-| static IR drop | 3% per rail (engine 2.0%, top 1.0%) | not measured yet | |
-| routing layers | engine Metal1 to Metal5, top to TopMetal1 | flow settings, held by the floorplan check | scripts/check_floorplan.tcl |
+| core clock | 115 MHz (8.695 ns) | engine setup slack +0.111 ns at the slow corner (sign-off); top: TOP_SETUP | runs/route-1.rst |
+| hold | no violation at the slow and fast corners | engine +0.078 ns (fast corner, sign-off); top: TOP_HOLD | runs/route-1.rst |
+| readout clock | 62.5 MHz, asynchronous | timed at the top: TOP_RD | runs/route-1.rst |
+| scan shift | 25 MHz | engine shift setup +31.4 ns, hold +0.078 ns; top: TOP_SHIFT | runs/route-1.rst |
+| setup / hold uncertainty | 0.26 ns / 50 ps | in the SDC of both levels, judged by sign-off's sdc check | constraints/ |
+| port budgets | frame 3.9 ns, readout 6.4 ns, scan 40% of the shift period | in the SDC; TOP_PORTS | runs/route-1.rst |
+| clock insertion delay | at most 5.1 ns over both levels | INSERTION | runs/route-1.rst |
+| clock skew | at most 0.7 ns over both levels | SKEW | runs/route-1.rst |
+| partition utilization | 53% | engine 57.1% (miss, 3,040 hold cells); top's own area TOP_UTIL | runs/route-1.rst |
+| channels between partitions | at most 50 um | 49.1 um (west and east middle channels) | scripts/check_floorplan.tcl |
+| static IR drop | engine 2.0%, top 1.0% (3% per rail) | engine 0.06%; top TOP_IR | runs/route-1.rst |
+| routing layers | engine Metal1 to Metal5, top to TopMetal1, no TopMetal2 | as specified; no TopMetal2 shape in either GDS | runs/route-1.rst |
+| DRC and LVS | no violation, no waiver | engine: DRC 0 (main and extra rules), LVS clean; top: TOP_DECKS | runs/route-1.rst |
 | throughput | one frame per 1,024 cycles | 1,024 cycles per frame (bench `workload`) | bench |
 | gather rate | at least 1.1 samples per cycle | 1.70 at the port (bench `workload`); model worst case 1.32 | runs/gather-model.rst |
 | coordinate to sample latency | at most 9 cycles | 7 cycles (engine RTL) | |
-| cells | about 17,000 per engine, 11,000 top, 79,000 placed | 47,173 per placed engine, 23,390 placed top, about 212,000 in all at `ORDER_LANES` = 3 | runs/place-1.rst |
-| outline | about 3:2 | 3,662 x 3,255 um (1.12:1), because the engines came out 1,658 x 1,580 um | runs/place-1.rst |
-| port check: remap table | every memory and clock gate mapped | REMAP PASS on the synthesized netlists | runs/port-checks.rst |
-| port check: result streams | sky130 and IHP bit-identical | identical on all twelve runs (synthesized netlists) | runs/port-checks.rst |
+| cells | about 17,000 per engine, 11,000 top, 79,000 placed | 54,522 per routed engine, TOP_CELLS in the top | runs/route-1.rst |
+| outline | about 3:2 | top 4,230.72 x 2,816.10 um (1.50:1), engine 1,924.32 x 1,360.80 um | runs/route-1.rst |
+| coverage | 90% of lines and branches | 99.3% of lines and 99.0% of branches over both levels, 96.4% and 93.6% of the engine alone | CI (14:00), runs/route-1.rst |
+| mutants | 26 of 30 and 14 of 20 | 26 of 30 and 18 of 20 at the top, 26 of 30 and 14 of 20 at the engine | CI (14:00), runs/route-1.rst |
+| port check: remap table | every memory and clock gate mapped | REMAP PASS on the synthesized netlists; final: REMAP_FINAL | runs/port-checks.rst |
+| port check: result streams | sky130 and IHP bit-identical | identical on all 12 runs (synthesized netlists); final: STREAMS_FINAL | runs/port-checks.rst |
 
 ## Closed and open
 
-Closed: specification and plan, review table, bit-exact reference model,
-gather cycle model and sweep, two Murphi models, RTL of both levels at full
-size, a self-checking testbench of twelve runs that pass, coverage (lines
-and branches over 90%), mutants (26 of 30 and 18 of 20), the port checks
-on synthesized netlists, constraints of both modes, both levels placed on
-their floorplans.
+Closed:
 
-Open, each with its figure in `signoff/pending`: global-route overflow of
-the placed top (the engine routes globally with none), the top's outline
-(1.12:1 against 3:2) and own-area utilization (49.8%), clock trees,
-routing, GDS, the full sign-off at both levels, IR drop, the scan chains
-and their shift simulation, flat timing across the hierarchy, and the port
-checks on final netlists.
+- Specification, plan and review table, the bit-exact reference model, the
+  gather cycle model with its sweep, and two Murphi models.
+- RTL of both levels at full size, and a self-checking testbench of twelve
+  runs, which pass on the RTL and, in sign-off's gate-level runs, on the
+  engine's synthesized and final netlists.
+- RTL freeze, declared at this commit: coverage and mutants meet their bars
+  and run in CI. From here an RTL change needs a reason from a report, a
+  review or a failing test.
+- The engine, routed with its timing ECO: every sign-off check passes in
+  the whole run started at 12:52 (DRC with the kit's extra rules, LVS, timing in
+  both modes at three corners, IR drop, power, gate-level runs,
+  equivalence), apart from its record, which was written after that run
+  (`runs/signoff.csv`).
+- The engine's own checks on its final netlist and GDS: scan shift through
+  both chains (2 x 2,717 flops), four-state reset simulation and TopMetal2
+  spacing, each also seen to fail on bad inputs.
+- The port checks on synthesized netlists: REMAP PASS and identical streams
+  on all twelve runs.
+
+Open, each with its figure in `signoff/pending`:
+
+OPEN_LIST
+
 
 ## Use
 
 The project needs the installed `signoff` command (the project's sign-off
 tool), OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys, Verilator,
-Icarus, Python 3 with NumPy, and the IHP SG13G2 kit in `$PDK_ROOT`. The
-Murphi models need Debian's `rumur`.
+Icarus, KLayout with its Python module (`$PYTHON_EXE`), Python 3 with NumPy,
+and the IHP SG13G2 and sky130 kits in `$PDK_ROOT`. The Murphi models need
+Debian's `rumur`.
 
 The test command, which continuous integration runs:
 
@@ -77,16 +92,23 @@ The test command, which continuous integration runs:
 | `make sweep` | gather-rate sweep of the cycle model |
 | `make model` | Murphi models (outside CI) |
 | `make bench` | the testbench through `signoff` |
-| `make place-engine`, `make place-top` | each level through placement |
-| `make ci-place-engine` | the engine through global placement with its CI checks |
-| `make check-floorplan-engine` | floorplan and scan targets on the placed engine |
-| `make early` | early sign-off of both levels |
+| `make engine` | the engine to GDS, its timing ECO and its hand-off views |
+| `make top` | the top to GDS, its timing ECO and its hand-off views (builds the engine first) |
+| `make views` | hand-off views of both levels in `build/ace_engine` and `build/ace_top` |
+| `make signoff` | every level to GDS, `signoff run` on both levels and the own checks (hours) |
+| `make own-checks` | scan shift, four-state reset, flat timing, clock tree, TopMetal2 spacing and floorplan checks on the final results |
+| `make own-checks-selftest` | each own check on bad inputs, where it must fail |
+| `make ci-place-engine`, `make check-floorplan-engine` | the engine through global placement and its floorplan and scan check (CI) |
 | `make reference` | the sky130 reference netlist |
-| `make port-remap`, `make port-compare` | the two port checks |
-| `make views` | hand-off views (not built yet) |
+| `make port-remap`, `make port-compare` | the two port checks on synthesized netlists |
+| `make port-remap-final`, `make port-compare-final` | the two port checks on the final netlists |
 
-`build/` holds every result and is never committed. Each stage reruns only
-when the content of its inputs changes.
+`build/` holds every result and is never committed. Each flow stage reruns
+only when the content of its inputs changes.
+
+The sign-off command does not trace scan chains, time the two levels flat
+or measure TopMetal2 spacing, so `scripts/` holds the project's own checks
+for those targets. Each has a self-test that feeds it a bad input.
 
 ## Documents
 
