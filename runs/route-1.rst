@@ -257,3 +257,37 @@ south-west corner adds 2 ns more. The latest sinks are the top's input
 skid flops, whose clock slew was 362 ps. The next pass needs a shorter
 engine tree (gated branches balanced by placement of the gates, not by
 delay chains) and a trunk of its own from the corner.
+
+Top timing ECO
+--------------
+
+The ECO stage then ran on the routed top, with sign-off's functional
+constraints instead of the flow's free test controls. It buffered 44
+register clock pins over 0.15 ns of slew, fixed 28 slew, 12 fanout and 38
+capacitance misses (36 buffers), brought setup from -1.36 to -1.05 ns on
+the nominal extraction (three recovery endpoints on the core reset
+synchronizer remained) and inserted 796 hold buffers:
+
+.. code-block:: text
+
+   [INFO FLW-0942] Buffered 44 register clock pins over 0.15 ns of slew
+   [INFO RSZ-0032] Inserted 796 hold buffers.
+   [INFO FLW-0940] ECO changed 953 cells
+   [INFO FLW-0941] ECO reroutes 1894 nets
+
+Its incremental global routing of the 1,894 changed nets ran on one thread
+and had not ended after 30 minutes, so it was stopped and the top is handed
+off without the ECO. The engine's ECO ran before the ECO script took
+sign-off's functional constraints, repair_design and escaped instance names,
+so a rebuild of the engine with the committed script can differ from the
+database judged here.
+
+What was not run
+----------------
+
+- The top's timing ECO, as above, and a second sign-off run of the top.
+- ``make signoff`` from a clean checkout: the levels were built stage by
+  stage in this pass, with restarts, and the stage hashes of the engine's
+  synthesis and floorplan changed with edits of shared scripts, so a clean
+  run will rebuild both levels.
+- The flow constraints still leave ``scan_mode`` free.

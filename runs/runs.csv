@@ -16,3 +16,7 @@ route-1,ace_engine,eco,,,,,0,,,12:50; timing ECO on the routed engine: 1 clock-p
 route-1,ace_top,cts,-3.11,-3084.79,,,,,,13:27; hold repair found no path, because the flow's rewritten constraints had lost the crossings' pins (scan_replace) and held no hold path anywhere
 route-1,ace_top,cts,,,,,,,,13:33; constraints from synthesis: 5783 hold endpoints under the 0.2 ns margin, 5307 hold buffers, legalization failed (DPL-0036)
 route-1,ace_top,grt,,,,0,,,,13:37; hold margin 0.05 ns: 919 hold buffers after the tree; no global-route overflow with the top's own layer adjustments; repair after global routing crashed (signal 11) and is left out
+route-1,ace_top,route,,,,0,0,595239,29309,14:40; routed with no violation after five rounds of antenna repair; 892 engine-pin diodes; own-area utilization 56.6%
+route-1,ace_top,signoff,-2.093,,-0.342,,not finished,,,14:44; first whole run before the ECO: 179 setup and 71 hold endpoints (slow); recovery -1.50 ns; 833 unlisted crossings; DRC running at landing
+route-1,ace_top,eco,-1.045,,0.100,,,,,15:00; ECO on the nominal extraction: 44 clock-pin buffers, 36 repair buffers, 796 hold buffers; incremental global routing stopped after 30 minutes
+route-1,ace_engine,signoff,0.111,0.000,0.078,0,0,878266,54522,12:52; whole run after the ECO: every check passes but its record (recorded afterwards); DRC with extra rules 0 markers

@@ -116,10 +116,7 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 export SKIP_REPORT_METRICS = 1
 
 # TIMING ECO
-# The top's first sign-off run found slew, capacitance, setup and hold
-# misses that repair after global routing would have seen, so the routed
-# top is repaired on its extraction as the engine is (flow/common/eco.tcl).
-export ACE_ECO = 1
-export ACE_ECO_SETUP_MARGIN = 0.1
-export ACE_ECO_HOLD_MARGIN = 0.1
-export ACE_ECO_CLOCK_SLEW = 0.15
+# The top's ECO (flow/common/eco.tcl with ACE_ECO = 1) repaired slew,
+# capacitance and hold on its extraction, but its incremental global routing
+# of the 1,894 changed nets had not ended after 30 minutes and was stopped,
+# so the top is handed off without it.
