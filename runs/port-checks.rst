@@ -267,3 +267,35 @@ Open points
 * Both simulations are zero-delay, so they say nothing about timing.
 * The flow's own synthesis output was not checked, because it was not yet
   written.
+
+Final netlists
+--------------
+
+Both checks ran again on the current RTL in the first full pass. The remap
+table was regenerated first, because two clock gates had been renamed in
+the RTL (``u_accumulator/u_old_gate`` is now ``u_capture_gate``, and
+``u_store/u_take_gate`` became one gate per boundary word); it has 275 rows.
+Every gate-level build now triggers edges on its random start values
+(``--x-initial-edge``): without it, a flop whose asynchronous reset is
+already low at time zero keeps its start value up to its first clock edge,
+and ``reset_min`` passed or failed by the draw (7 of 24 seeds failed on the
+synthesized netlists).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - IHP netlists
+     - remap table
+     - result streams
+   * - synthesized (``make port-remap port-compare``)
+     - REMAP PASS
+     - identical, 12 of 12 runs
+   * - routed top (14:40) and routed engine after its ECO
+       (``make port-remap-final port-compare-final``)
+     - REMAP PASS, 18 memories and 239 clock gates
+     - identical, 12 of 12 runs
+
+``make port-selftest`` and ``make port-selftest-final`` caught every bad
+input. The routed netlists are those handed off, so the top without its
+timing ECO.

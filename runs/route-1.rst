@@ -282,6 +282,45 @@ sign-off's functional constraints, repair_design and escaped instance names,
 so a rebuild of the engine with the committed script can differ from the
 database judged here.
 
+Own checks
+----------
+
+On the final netlists and GDS of both levels (the top as routed at 14:40):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - check
+     - result
+   * - ``make scan-shift``
+     - all ten top chains and both engine chains shift with the right
+       length and data (2,717 bits through each engine chain, 5,381 on
+       chain 8, 104 on chain 9)
+   * - ``make four-state-engine``, ``four-state-top``
+     - pass; 13 of 13 control output bits unknown before reset and known on
+       every edge for 400 cycles after it; ``frame_ready`` first high 259
+       edges after ``rst_n`` is released, as specified
+   * - ``make tm2-spacing-engine``, ``tm2-spacing-top``
+     - pass; no TopMetal2 shape is drawn in either GDS
+   * - ``make check-floorplan-final``
+     - fails on utilization only: engine 57.1%, top 56.6% (target 53%,
+       3 points allowed); keep-outs, orientations, pin sides, channels of
+       49.1 um, every chain and the routing layers pass
+   * - ``make flat-timing``, ``clock-tree-check``
+     - fail, as in the table above
+   * - ``make own-checks-selftest`` parts
+     - scan shift, four-state and TopMetal2 self-tests caught every bad
+       input; the flat timing self-test was not run in this pass
+
+RTL freeze
+----------
+
+The RTL is frozen at the commit that lands this record. No RTL file changed
+in this pass. Coverage (99.3% of lines and 99.0% of branches over both
+levels) and mutants now run in CI, and from here an RTL change needs a
+reason from a report, a review or a failing test.
+
 What was not run
 ----------------
 
