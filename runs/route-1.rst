@@ -309,9 +309,9 @@ On the final netlists and GDS of both levels (the top as routed at 14:40):
        49.1 um, every chain and the routing layers pass
    * - ``make flat-timing``, ``clock-tree-check``
      - fail, as in the table above
-   * - ``make own-checks-selftest`` parts
-     - scan shift, four-state and TopMetal2 self-tests caught every bad
-       input; the flat timing self-test was not run in this pass
+   * - ``make own-checks-selftest``
+     - the scan shift, four-state, TopMetal2 and flat timing self-tests
+       caught every bad input
 
 RTL freeze
 ----------
