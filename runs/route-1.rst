@@ -236,6 +236,21 @@ into synchronizers, the FIFO words as qualified data, both resets, the raw
 resets in shift mode, and the engines' constant bits. LVS at the top waits
 for a passing whole run of the engine, which was running at the same time.
 
+The run ended after 64 minutes of DRC:
+
+.. code-block:: text
+
+   error run: klayout exited with -9: ... Memory Usage (16323656K) : Executing rule GFil.d
+   fail ace_engine: no run of its own has judged this GDS
+   SIGNOFF FAIL ace_top (not signed off): 8 passed; failed: ... constrained; open: crossings,
+   drc, lvs, slack, clocks, electrical, levels, record
+
+The other failed checks failed only on pending rows under which nothing
+failed any more, and the list was cut down to the real misses. The main DRC
+deck was killed at 16.3 GB while the engine's recorded run shared the
+machine, so the top has no DRC result yet, and its LVS and levels wait for
+the engine's run on the same GDS, whose folder the recorded run had emptied.
+
 The project's flat timing of both levels (``make flat-timing
 clock-tree-check`` on sign-off's netlists and extraction of this run) gave:
 

@@ -14,9 +14,11 @@ partitions (`ace_engine`, four 512 x 64 frame banks each) sit in a top
 ![Routed top with its four engines](runs/route-1-ace_top.png)
 
 **Status: not signed off.** Both levels are routed to GDS by the committed
-flow. The engine's whole sign-off run and the top's are recorded in
-`runs/route-1.rst`, with every miss in `signoff/pending`. Figures below
-name the run that gave them.
+flow. The engine passes every sign-off check in its whole run. The top's
+first whole run ended SIGNOFF FAIL, on pending rows that no longer failed
+and eight unconstrained endpoints; its misses are listed in
+`signoff/pending` with their figures. Both runs are recorded in
+`runs/route-1.rst`, and figures below name the run that gave them.
 
 ## Targets
 
@@ -34,7 +36,7 @@ name the run that gave them.
 | channels between partitions | at most 50 um | 49.1 um (west and east middle channels) | scripts/check_floorplan.tcl |
 | static IR drop | engine 2.0%, top 1.0% (3% per rail) | engine 0.06%; top judged in its first run (runs/route-1.rst) | runs/route-1.rst |
 | routing layers | engine Metal1 to Metal5, top to TopMetal1, no TopMetal2 | as specified; no TopMetal2 shape in either GDS | runs/route-1.rst |
-| DRC and LVS | no violation, no waiver | engine: DRC 0 (main and extra rules), LVS clean; top: main DRC rules running at landing, LVS waits for the engine's recorded run | runs/route-1.rst |
+| DRC and LVS | no violation, no waiver | engine: DRC 0 (main and extra rules), LVS clean; top: the main DRC deck was killed at 16.3 GB of memory, LVS waits for a passing engine run on its GDS | runs/route-1.rst |
 | throughput | one frame per 1,024 cycles | 1,024 cycles per frame (bench `workload`) | bench |
 | gather rate | at least 1.1 samples per cycle | 1.70 at the port (bench `workload`); model worst case 1.32 | runs/gather-model.rst |
 | coordinate to sample latency | at most 9 cycles | 7 cycles (engine RTL) | |
