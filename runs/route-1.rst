@@ -336,6 +336,21 @@ in this pass. Coverage (99.3% of lines and 99.0% of branches over both
 levels) and mutants now run in CI, and from here an RTL change needs a
 reason from a report, a review or a failing test.
 
+Engine recorded run
+-------------------
+
+A second whole run of the engine (started at 14:30, 95 minutes) passed 28
+checks and failed only its record:
+
+.. code-block:: text
+
+   fail listed: 3 figures are not in runs/signoff.csv (--record writes them): excepted_endpoints, exceptions, timed_endpoints
+   SIGNOFF FAIL ace_engine (not signed off): 28 passed; failed: record
+
+The three figures come from the constraint checks, which the first
+recording run left out. They were recorded at 16:09 by a run of those
+checks alone, so the engine's next whole run can give SIGNOFF PASS.
+
 What was not run
 ----------------
 

@@ -20,3 +20,4 @@ route-1,ace_top,route,,,,0,0,595239,29309,14:40; routed with no violation after 
 route-1,ace_top,signoff,-2.093,,-0.342,,not finished,,,14:44; first whole run before the ECO: 179 setup and 71 hold endpoints (slow); recovery -1.50 ns; 833 unlisted crossings; DRC running at landing
 route-1,ace_top,eco,-1.045,,0.100,,,,,15:00; ECO on the nominal extraction: 44 clock-pin buffers, 36 repair buffers, 796 hold buffers; incremental global routing stopped after 30 minutes
 route-1,ace_engine,signoff,0.111,0.000,0.078,0,0,878266,54522,12:52; whole run after the ECO: every check passes but its record (recorded afterwards); DRC with extra rules 0 markers
+route-1,ace_engine,signoff,0.111,0.000,0.078,0,0,878266,54522,14:30; recorded whole run: 28 checks pass, record fails on three figures missing from runs/signoff.csv (recorded at 16:09)

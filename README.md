@@ -14,7 +14,8 @@ partitions (`ace_engine`, four 512 x 64 frame banks each) sit in a top
 ![Routed top with its four engines](runs/route-1-ace_top.png)
 
 **Status: not signed off.** Both levels are routed to GDS by the committed
-flow. The engine passes every sign-off check in its whole run. The top's
+flow. The engine passed every sign-off check in its whole run of 14:30 but its
+record, which lacked three figures that were recorded afterwards. The top's
 first whole run ended SIGNOFF FAIL, on pending rows that no longer failed
 and eight unconstrained endpoints; its misses are listed in
 `signoff/pending` with their figures. Both runs are recorded in
