@@ -28,7 +28,7 @@ set block [ord::get_db_block]
 remove_fillers
 set before [dict create]
 foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [$inst getMaster] [$inst getLocation]]
+    dict set before [$inst getName] [$inst getMaster]
     if {![$inst isFixed]} {
         $inst setPlacementStatus LOCKED
     }
@@ -68,14 +68,14 @@ utl::info FLW 942 "Buffered $slow_pins register clock pins over $::env(ACE_ECO_C
 
 # Slew and capacitance first, since repair after global routing is left
 # out at the top
-repair_design -cap_margin 25 -slew_margin 10
+repair_design -cap_margin $::env(CAP_MARGIN) -slew_margin 10
 repair_timing -setup_margin $::env(ACE_ECO_SETUP_MARGIN) -hold_margin $::env(ACE_ECO_HOLD_MARGIN) -verbose
 
 # Legalize the new cells and the resized ones around the locked rest
 set changed {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [$inst getMaster]} {
+    if {![dict exists $before $name] || [dict get $before $name] ne [$inst getMaster]} {
         $inst setPlacementStatus PLACED
         lappend changed $inst
     }
