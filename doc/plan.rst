@@ -91,6 +91,11 @@ near 1.0 (a circle at (68, 64) with all radii at 0.9 px). The cycle model
 Output needs 1 + 24 W = 73 words per frame at L = 4, against 556 cycles of
 ``rd_clk`` per frame period, so the readout port is loaded to 13%.
 
+The result FIFO holds eight words in flops. Its space flag, which lets the
+merger issue the next word, comes from a flop to keep the synchronized read
+pointer out of the merger's word select. Being a cycle late, it stops the
+writes with seven words in use, and at 13% load that costs no throughput.
+
 Reorder store
 ~~~~~~~~~~~~~
 

@@ -10,7 +10,7 @@ module ace_result_write (
     input  wire         word_header,
     output reg          running,
     output reg          dropping,
-    output wire         space,
+    output reg          space,
     output reg          kept,
     output wire         acked,
 
@@ -39,8 +39,17 @@ module ace_result_write (
     wire [1:0] taken        = {taken_gray[1], ^taken_gray};
     wire [3:0] used         = write_pointer - read_pointer;
 
-    assign space = (used + {3'd0, word_valid}) < 4'd8;
     assign acked = running & (written == taken);
+
+    // Space comes from a flop, which keeps the synchronized pointer's compare
+    // out of the merger's word select. Being a cycle late, it keeps one more
+    // entry free than the merger's next word needs.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            space <= 1'b0;
+        else
+            space <= (used + {3'd0, word_valid}) < 4'd7;
+    end
 
     // WRITE
     wire       write_enable  = word_valid & running & ~dropping;
