@@ -178,13 +178,22 @@ case $stage in
     eco)
         # The timing ECO starts from the routed database in a flow variant
         # of its own, whose final report and GDS are then made as usual.
+        # Nets that a round adds have no parasitics until the final report
+        # extracts them, so a second round starts from that extraction.
         mkdir -p "$eco_results"
-        for view in odb sdc spef; do
-            cp "$results/6_final.$view" "$eco_results/6_0_source.$view"
+        rounds=$(orfs_value ACE_ECO_ROUNDS)
+        source_results=$results
+        for ((round = 1; round <= ${rounds:-1}; round++)); do
+            for view in odb sdc spef; do
+                cp "$source_results/6_final.$view" "$eco_results/6_0_source.$view"
+            done
+            log_stem=6_0_eco
+            [[ $round -gt 1 ]] && log_stem=6_0_eco_$round
+            "${orfs[@]}" FLOW_VARIANT=eco RUN_SCRIPT="$root/flow/common/eco.tcl" RUN_LOG_NAME_STEM=$log_stem run
+            "${orfs[@]}" FLOW_VARIANT=eco do-6_report
+            cp "$eco_results/6_1_fill.sdc" "$eco_results/6_final.sdc"
+            source_results=$eco_results
         done
-        "${orfs[@]}" FLOW_VARIANT=eco RUN_SCRIPT="$root/flow/common/eco.tcl" RUN_LOG_NAME_STEM=6_0_eco run
-        "${orfs[@]}" FLOW_VARIANT=eco do-6_report
-        cp "$eco_results/6_1_fill.sdc" "$eco_results/6_final.sdc"
         "${orfs[@]}" FLOW_VARIANT=eco do-gds ;;
     views)
         # The hand-off views of the routed block: one session per corner, so

@@ -78,7 +78,10 @@ export CTS_CLUSTER_DIAMETER = 60
 export CTS_BUF_DISTANCE = 300
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(ACE_FLOW)/common/post_cts.tcl
-export ACE_SRAM_CLOCK_LEAD = 0.3
+# The lead is 0.15 ns, since 0.3 put the SRAM clock pins at the early end
+# of a 0.8 ns spread over both levels against a skew limit of 0.7, while the
+# engine's SRAM read paths kept 0.69 ns of slack at sign-off.
+export ACE_SRAM_CLOCK_LEAD = 0.15
 export SETUP_SLACK_MARGIN = 0.05
 # Hold repaired at 0.08 ns of margin missed by up to 0.05 ns at sign-off's
 # fast corner, and 0.2 ns added 3,000 hold buffers and four points of
@@ -94,9 +97,8 @@ export SKIP_REPORT_METRICS = 1
 # Sign-off of the routed engine missed hold by up to 0.06 ns on a dozen scan
 # hops between gated and free clock branches, setup by 0.05 ns on one path
 # and the typical clock-pin slew on one flop. They are repaired on the
-# routed database (flow/common/eco.tcl). The ECO reads the nominal
-# extraction, where that setup path still had 0.26 ns, so its setup margin
-# stands for sign-off's 12% more capacitance at the slow corner.
+# routed database (flow/common/eco.tcl), on the extraction scaled to each
+# corner's capacitance.
 export ACE_ECO = 1
 export ACE_ECO_SETUP_MARGIN = 0.35
 export ACE_ECO_HOLD_MARGIN = 0.1

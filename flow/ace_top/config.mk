@@ -75,7 +75,9 @@ export ENABLE_DPO = 0
 # Chain 8 takes the top's clk flops and chain 9 its rd_clk flops. Chains 0
 # to 7 run through the engines and are wired in the RTL.
 export ACE_SCAN_CHAINS = clk scan_in[8] scan_out[8] rd_clk scan_in[9] scan_out[9]
-export POST_GLOBAL_PLACE_TCL = $(ACE_FLOW)/common/scan_stitch.tcl
+# Logic cells that global placement leaves in the west channel are moved
+# into the spine before the chains are stitched (flow/ace_top/global_place.tcl).
+export POST_GLOBAL_PLACE_TCL = $(ACE_FLOW)/ace_top/global_place.tcl
 export POST_RESIZE_TCL = $(ACE_FLOW)/common/connect_supplies.tcl
 export POST_DETAIL_PLACE_TCL = $(ACE_FLOW)/common/connect_supplies.tcl
 
@@ -103,7 +105,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # common steps (flow/ace_top/post_cts.tcl).
 export POST_CTS_TCL = $(ACE_FLOW)/ace_top/post_cts.tcl
 export ACE_CLOCK_PIN_SLEW = 0.15
-export ACE_SRAM_CLOCK_LEAD = 0.3
+# The lead is 0.15 ns, as in the engine, so that the sum memories do not
+# become the earliest clock pins over both levels.
+export ACE_SRAM_CLOCK_LEAD = 0.15
 export SETUP_SLACK_MARGIN = 0.05
 # A hold margin of 0.2 ns put 5,307 hold buffers into the spine after the
 # tree, which legalization could not place (DPL-0036), so the top repairs to
@@ -111,7 +115,9 @@ export SETUP_SLACK_MARGIN = 0.05
 export HOLD_SLACK_MARGIN = 0.05
 
 # ROUTING
-export PRE_GLOBAL_ROUTE_TCL = $(ACE_FLOW)/ace_top/engine_diodes.tcl
+# Global routing counts every track of Metal3 and above at the top, and the
+# engines' antenna diodes are placed (flow/ace_top/pre_global_route.tcl).
+export PRE_GLOBAL_ROUTE_TCL = $(ACE_FLOW)/ace_top/pre_global_route.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 export SKIP_REPORT_METRICS = 1
 
@@ -119,9 +125,13 @@ export SKIP_REPORT_METRICS = 1
 # Routed nets in the spine came out up to 1.8 times the capacitance that
 # global routing estimated, so the top missed setup by 1.29 ns at sign-off
 # where repair after global routing had left 0.03 ns. The timing ECO on the
-# routed database repairs on the extraction (flow/common/eco.tcl), with the
-# engine's margins.
+# routed database repairs on the extraction scaled to each corner's
+# capacitance (flow/common/eco.tcl), with margins of 0.2 ns for setup and
+# 0.05 ns for hold. One round left a 2.3 ns slew on a sum memory input and
+# 0.5 pF on an engine input, on nets that it had added and timed without
+# parasitics, so a second round repairs on the first round's extraction.
 export ACE_ECO = 1
-export ACE_ECO_SETUP_MARGIN = 0.35
-export ACE_ECO_HOLD_MARGIN = 0.1
+export ACE_ECO_ROUNDS = 2
+export ACE_ECO_SETUP_MARGIN = 0.2
+export ACE_ECO_HOLD_MARGIN = 0.05
 export ACE_ECO_CLOCK_SLEW = 0.15

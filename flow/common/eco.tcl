@@ -10,16 +10,31 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 # CONSTRAINTS AND PARASITICS
 # The constraints are sign-off's functional mode, not the flow's with free
 # test controls, whose paths through the reset bypass no repair can meet.
-# The extraction is the flow's nominal one for both corners, so the margins
-# cover sign-off's 12% of capacitance either way.
 set ::clock_tree_built 1
 set ::env(ACE_SCAN_FREE) 0
 set ::env(SIGNOFF_MODE) func
 source $::env(ACE_SDC)
 set_propagated_clock [all_clocks]
+
+# The kit's extraction is nominal. The slow corner is timed with 12% more
+# capacitance and the fast corner with 12% less, as at sign-off, because
+# the nominal extraction left the top's merger paths 0.65 ns better than
+# sign-off read them.
+set cap_scale {slow 1.12 typ 1 fast 0.88}
+set spef_file [open $::env(RESULTS_DIR)/6_0_source.spef]
+set spef [read $spef_file]
+close $spef_file
 foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(RESULTS_DIR)/6_0_source.spef
+    set scale [dict get $cap_scale $corner]
+    if {![regsub {\*C_UNIT 1 PF} $spef "*C_UNIT $scale PF" corner_spef]} {
+        utl::error FLW 944 "6_0_source.spef has no capacitance unit of 1 PF"
+    }
+    set corner_file [open $::env(RESULTS_DIR)/6_0_source_$corner.spef w]
+    puts -nonewline $corner_file $corner_spef
+    close $corner_file
+    read_spef -corner $corner $::env(RESULTS_DIR)/6_0_source_$corner.spef
 }
+unset spef corner_spef
 report_worst_slack -max
 report_worst_slack -min
 
