@@ -28,7 +28,9 @@ Views
    * - ``final.v``
      - netlist, without fill and other physical-only cells
    * - ``final.spef``
-     - the flow's nominal extraction
+     - the flow's nominal extraction; sign-off and the timing ECO scale
+       its capacitance by 1.12 at the slow corner and 0.88 at the fast
+       corner
    * - ``final.sdc``
      - the flow's constraints as the last stage wrote them
    * - ``scan_chains.txt``

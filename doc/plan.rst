@@ -164,9 +164,11 @@ spread instead of after it.
 
 The SRAM clock pins sit at the early edge of the skew window. After the
 tree is built, each SRAM clock pin is moved up its branch, one buffer at a
-time, until it arrives 0.3 ns ahead of the mean flop arrival at the slow
-corner. That gives the read path 0.3 ns more and reduced the hold repair at
-the SRAM inputs.
+time, until it arrives 0.15 ns ahead of the mean flop arrival at the slow
+corner. That gives the read path more of the period and reduces the hold
+repair at the SRAM inputs. A lead of 0.3 ns put the SRAM pins at the early
+end of a spread over both levels that the skew limit could not hold, while
+the engine's read paths kept 0.69 ns of slack.
 
 Port budgets
 ~~~~~~~~~~~~

@@ -30,3 +30,14 @@ route-2,ace_top,grt,,,,0,,,,17:25; scan_mode held at 0 in the flow; repair after
 route-2,ace_top,route,,,,0,0,,,18:17; 27 minutes of detailed routing, 202 antenna diodes in two rounds; sign-off pre-check: setup -1.29 ns on 150 endpoints, recovery -0.49 ns
 route-2,ace_top,eco,,,,,0,,,18:57; 26 clock-pin buffers, 21 repair buffers, 727 hold buffers, 1663 nets rerouted in under a minute of incremental global routing, 22 diodes
 route-2,ace_top,signoff,-0.948,-18.34,-0.108,0,0,595590,29428,19:03; whole run with --record: SIGNOFF OPEN (27 checks pass incl. DRC and LVS; slack, clocks, electrical open); 56.6% own-area utilization
+route-3,ace_engine,cts,,,,,,,,21:48; rebuilt from the tree with a 0.15 ns SRAM clock lead; 747 hold buffers (flow)
+route-3,ace_engine,eco,,,,,0,,,22:17; extraction scaled to each corner (slow 1.12; fast 0.88); 120 hold buffers; 5 repair buffers; 251 nets rerouted
+route-3,ace_engine,signoff,0.320,0.000,0.088,0,0,812583,,22:28; whole run with --record: SIGNOFF PASS (28 checks); 54.5% utilization; flops clocked 1.51 to 1.98 ns and SRAMs 1.54 to 1.60 ns at slow
+route-3,ace_top,grt,,,,60,,,,23:00; 30 rounds after the input stage's cells moved into the spine and ties shared (4568 inputs on 1371 cells): GRT-0116 at the frame channel's mouth
+route-3,ace_top,grt,,,,0,,,,23:12; 100 rounds: no overflow but frame nets detoured along the die's edges and 6 repair buffers found no row (DPL-0036)
+route-3,ace_top,grt,,,,0,,,,23:50; Metal3 and above counted in full at the top: no overflow; 99 hold buffers; WNS +0.088 ns after repair (flow estimate)
+route-3,ace_top,route,,,,0,0,,,01:30; 100 minutes of detailed routing; 315 antenna diodes in five rounds
+route-3,ace_top,eco,-1.539,-67.74,,,,,,01:31; before the ECO on the slow corner's scaled extraction: 221 endpoints (flow reading)
+route-3,ace_top,eco,-0.47,,0.03,,0,,,01:47; after round 1 (29 clock-pin buffers; 32 repair buffers; 97 hold buffers; 531 nets rerouted) on its extraction
+route-3,ace_top,eco,,,,,0,,,02:11; round 2 run by hand after the ECO script's naming fix: 9 resized; 9 repair buffers; 26 hold buffers; 100 nets rerouted
+route-3,ace_top,signoff,-0.566,-6.345,0.050,0,0,566024,25848,02:11; whole run with --record: 27 checks pass incl. DRC and LVS; slack and electrical open; FAIL from a stale clocks row in the pending list (removed); 54.5% own-area utilization

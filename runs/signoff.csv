@@ -1,30 +1,30 @@
 name,figure,value
 ace_engine,bench_frame_cycles,1024
 ace_engine,bench_gather_rate,1.701
-ace_engine,cell_area_um2,811795
+ace_engine,cell_area_um2,812583
 ace_engine,core_area_um2,2.59108e+06
 ace_engine,die_area_um2,2.61861e+06
 ace_engine,excepted_endpoints,0
 ace_engine,exceptions,3
-ace_engine,hold_slack_ns,0.067961
+ace_engine,hold_slack_ns,0.088221
 ace_engine,period_ns,8.695
-ace_engine,power_mw,37.1643
-ace_engine,setup_slack_ns,0.196457
+ace_engine,power_mw,37.1694
+ace_engine,setup_slack_ns,0.319641
 ace_engine,synth_cells,47941
 ace_engine,timed_endpoints,28678
-ace_engine,wire_length_um,2.38869e+06
+ace_engine,wire_length_um,2.39179e+06
 ace_top,bench_frame_cycles,1024
 ace_top,bench_gather_rate,1.701
-ace_top,cell_area_um2,595590
+ace_top,cell_area_um2,566024
 ace_top,core_area_um2,1.18552e+07
 ace_top,die_area_um2,1.19141e+07
-ace_top,excepted_endpoints,2210
+ace_top,excepted_endpoints,2216
 ace_top,exceptions,22
-ace_top,hold_slack_ns,-0.107958
+ace_top,hold_slack_ns,0.050438
 ace_top,max_delays_ns,64.695
 ace_top,period_ns,8.695
-ace_top,power_mw,164.621
-ace_top,setup_slack_ns,-0.948166
-ace_top,synth_cells,16431
-ace_top,timed_endpoints,31212
-ace_top,wire_length_um,3.0376e+06
+ace_top,power_mw,165.004
+ace_top,setup_slack_ns,-0.566362
+ace_top,synth_cells,16452
+ace_top,timed_endpoints,31221
+ace_top,wire_length_um,2.90623e+06

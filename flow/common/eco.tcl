@@ -57,6 +57,8 @@ global_route -start_incremental
 # own beside it.
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
 set slow_pins 0
+set slew_nets {}
+set index 0
 foreach pin [all_registers -clock_pins] {
     if {[get_property $pin slew_max] <= $::env(ACE_ECO_CLOCK_SLEW)} continue
     # The database escapes the brackets of bus-bit flop names
@@ -68,9 +70,14 @@ foreach pin [all_registers -clock_pins] {
     if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
     set iterm [$inst findITerm [get_property $pin lib_pin_name]]
     set net [$iterm getNet]
-    set buffer [odb::dbInst_create $block $buffer_master "clock_slew_buffer_$slow_pins"]
-    set local [odb::dbNet_create $block "clock_slew_net_$slow_pins"]
+    # A later round finds the earlier rounds' buffers
+    while {[$block findInst clock_slew_buffer_$index] ne "NULL" || [$block findNet clock_slew_net_$index] ne "NULL"} {
+        incr index
+    }
+    set buffer [odb::dbInst_create $block $buffer_master clock_slew_buffer_$index]
+    set local [odb::dbNet_create $block clock_slew_net_$index]
     $local setSigType CLOCK
+    lappend slew_nets $local
     lassign [$inst getLocation] x y
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
@@ -105,15 +112,8 @@ utl::info FLW 940 "ECO changed [llength $changed] cells"
 
 # Nets whose pins changed are routed again
 set nets [dict create]
-foreach name [dict keys $before] {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} continue
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [string match clock_slew_net_* [$net getName]]} {
-            dict set nets [$net getName] $net
-        }
-    }
+foreach net $slew_nets {
+    dict set nets [$net getName] $net
 }
 foreach inst $changed {
     foreach iterm [$inst getITerms] {

@@ -11,42 +11,43 @@ out 64 bits wide on an asynchronous readout clock. Four hardened engine
 partitions (`ace_engine`, four 512 x 64 frame banks each) sit in a top
 (`ace_top`) with two 256 x 64 sum memories.
 
-![Routed top with its four engines](runs/route-2-ace_top.png)
+![Routed top with its four engines](runs/route-3-ace_top.png)
 
-**Status: not signed off.** Both levels are routed to GDS by the committed
-flow, each with a timing ECO on its routed database. The engine's whole
-sign-off run of 17:23 gave SIGNOFF PASS. The top's whole run of 19:03 gave
-SIGNOFF OPEN: 27 checks passed, DRC and LVS among them, and setup, hold,
-clocks and electrical rules are open, each in `signoff/pending` with its
-figure. The runs are recorded in `runs/route-2.rst`, and the figures below
-name the run that gave them.
+**Status: not signed off.** The engine's whole sign-off run of 22:28 gave
+SIGNOFF PASS. The top's whole run of 02:11, on the third pass's database,
+passed 27 checks, DRC and LVS among them, with hold, clocks and port skew
+now met. Setup (-0.57 ns on 27 endpoints), one recovery path (-0.004 ns)
+and slew and capacitance on 5 pins are open in `signoff/pending`; the
+run's verdict was FAIL only because the pending list still held a clocks
+row, since removed. The runs are recorded in `runs/route-3.rst`, and the
+figures below name the run that gave them.
 
 ## Targets
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 115 MHz (8.695 ns) | engine setup slack +0.196 ns at the slow corner (sign-off, 17:23); top -0.95 ns on 73 endpoints of the merger's word data (sign-off, 19:03, miss) | runs/route-2.rst |
-| hold | no violation at the slow and fast corners | engine +0.068 ns (fast corner); top -0.09 ns at slow, -0.11 ns at typical and -0.10 ns at fast on the frame input skid flops (miss) | runs/route-2.rst |
-| readout clock | 62.5 MHz, asynchronous | readout tree 2.08 ns of insertion and 0.16 ns of skew at the slow corner (flat check); its paths meet setup and hold | runs/route-2.rst |
-| scan shift | 25 MHz | engine shift setup +31.5 ns; top shift setup +12.2 ns, hold as in func (-0.09 ns, miss) | runs/route-2.rst |
+| core clock | 115 MHz (8.695 ns) | engine setup slack +0.320 ns at the slow corner (22:28); top -0.566 ns on 27 endpoints (02:11, miss) | runs/route-3.rst |
+| hold | no violation at the slow and fast corners | engine +0.088 ns, top +0.050 ns (fast corner, 22:28 and 02:11) | runs/route-3.rst |
+| readout clock | 62.5 MHz, asynchronous | readout tree 2.15 ns of insertion and 0.28 ns of skew at the slow corner (flat check, 02:30); its paths meet setup and hold | runs/route-3.rst |
+| scan shift | 25 MHz | shift mode meets setup and hold at both levels (22:28, 02:11); flat shift setup +12.2 ns | runs/route-3.rst |
 | setup / hold uncertainty | 0.26 ns / 50 ps | in the SDC of both levels, judged by sign-off's sdc check | constraints/ |
-| port budgets | frame 3.9 ns, readout 6.4 ns, scan 40% of the shift period | in the SDC of both levels; the sdc and constrained checks pass at both levels; port register skew at the top 0.74 ns against 0.5 (miss) | runs/route-2.rst |
-| clock insertion delay | at most 5.1 ns over both levels | 4.97 ns at the slow corner and 2.17 ns at the fast corner (flat check) | runs/route-2.rst |
-| clock skew | at most 0.7 ns over both levels | 1.26 ns at the slow corner (miss, set by the frame input skid flops) and 0.47 ns at the fast corner | runs/route-2.rst |
-| partition utilization | 53% | engine 54.5%; top's own area 56.6% (miss, the own check allows 3 points) | runs/route-2.rst |
+| port budgets | frame 3.9 ns, readout 6.4 ns, scan 40% of the shift period | in the SDC of both levels; the sdc and constrained checks pass at both levels; port register skew at the top 0.129 ns against 0.5 (02:11) | runs/route-3.rst |
+| clock insertion delay | at most 5.1 ns over both levels | 4.79 ns at the slow corner and 2.17 ns at the fast corner (flat check, 02:30) | runs/route-3.rst |
+| clock skew | at most 0.7 ns over both levels | 0.80 ns at the slow corner (miss) and 0.36 ns at the fast corner (flat check, 02:30) | runs/route-3.rst |
+| partition utilization | 53% | engine 54.5%, top's own area 54.5% (own check, 53% with 3 points allowed) | runs/route-3.rst |
 | channels between partitions | at most 50 um | 49.1 um (west and east middle channels) | scripts/check_floorplan.tcl |
-| static IR drop | engine 2.0%, top 1.0% (3% per rail) | engine 0.06%, top 0.08% | runs/route-2.rst |
-| routing layers | engine Metal1 to Metal5, top to TopMetal1, no TopMetal2 | as specified; no TopMetal2 shape in either GDS | runs/route-2.rst |
-| DRC and LVS | no violation, no waiver | engine: DRC 0 with the main and extra rules, LVS clean; top: DRC 0 with the main rules (the extra rules are left out, as at a release of over 10,000 cells), LVS clean | runs/route-2.rst |
+| static IR drop | engine 2.0%, top 1.0% (3% per rail) | engine 0.06% (22:28), top 0.09% (02:11) | runs/route-3.rst |
+| routing layers | engine Metal1 to Metal5, top to TopMetal1, no TopMetal2 | as specified; no TopMetal2 shape in either GDS | runs/route-3.rst |
+| DRC and LVS | no violation, no waiver | engine: DRC 0 with the main and extra rules, LVS clean (22:28); top: DRC 0 with the main rules (the extra rules are left out, as at a release of over 10,000 cells), LVS clean (02:11) | runs/route-3.rst |
 | throughput | one frame per 1,024 cycles | 1,024 cycles per frame (bench `workload`) | bench |
 | gather rate | at least 1.1 samples per cycle | 1.70 at the port (bench `workload`); model worst case 1.32 | runs/gather-model.rst |
 | coordinate to sample latency | at most 9 cycles | 7 cycles (engine RTL) | |
-| cells | about 17,000 per engine, 11,000 top, 79,000 placed | 50,955 per engine and 29,428 in the top, 233,248 in all | runs/route-2.rst |
+| cells | about 17,000 per engine, 11,000 top, 79,000 placed | 51,006 per engine and 25,848 in the top, 229,872 in all (miss against the estimate) | runs/route-3.rst |
 | outline | about 3:2 | top 4,230.72 x 2,816.10 um (1.50:1), engine 1,924.32 x 1,360.80 um | runs/route-1.rst |
-| coverage | 90% of lines and branches | 99.3% of lines and 99.0% of branches over both levels | runs/route-2.rst (sign-off) |
-| mutants | 26 of 30 and 14 of 20 | 26 of 30 and 18 of 20 at the top, 26 of 30 and 14 of 20 at the engine | runs/route-2.rst (sign-off) |
-| port check: remap table | every memory and clock gate mapped | REMAP PASS on the synthesized and on the routed netlists | runs/port-checks.rst |
-| port check: result streams | sky130 and IHP bit-identical | identical on all 12 runs, on the synthesized and on the routed netlists | runs/port-checks.rst |
+| coverage | 90% of lines and branches | 99.3% of lines and 98.9% of branches over both levels (02:11) | runs/route-3.rst (sign-off) |
+| mutants | 26 of 30 and 14 of 20 | 26 of 30 and 18 of 20 at the top (02:11), 26 of 30 and 14 of 20 at the engine (22:28) | runs/route-3.rst (sign-off) |
+| port check: remap table | every memory and clock gate mapped | REMAP PASS on the synthesized and on the routed netlists (third pass) | runs/route-3.rst |
+| port check: result streams | sky130 and IHP bit-identical | identical on all 12 runs, on the synthesized and on the routed netlists (third pass) | runs/route-3.rst |
 
 ## Closed and open
 
@@ -58,40 +59,45 @@ Closed:
   runs, which pass on the RTL and, in sign-off's gate-level runs, on both
   levels' synthesized and final netlists.
 - RTL freeze: coverage and mutants meet their bars and run in CI. An RTL
-  change needs a reason from a report, a review or a failing test.
-- The engine, routed with its timing ECO: SIGNOFF PASS in its whole run of
-  17:23 (DRC with the kit's extra rules, LVS, timing in both modes at three
+  change needs a reason from a report, a review or a failing test. One such
+  change was made in the third pass: the result FIFO's space flag comes
+  from a flop, because the top's sign-off setup report of 19:03 missed by
+  0.95 ns through it (`runs/route-3.rst`).
+- The engine, rebuilt in the third pass with its timing ECO on the
+  extraction scaled to each corner: SIGNOFF PASS in its whole run of 22:28
+  (DRC with the kit's extra rules, LVS, timing in both modes at three
   corners, IR drop, power, gate-level runs, equivalence and its record).
-- The top's crossings, constraints, DRC, LVS, levels, IR drop, power,
-  equivalence and gate-level runs, in its whole run of 19:03.
-- Clock insertion over both levels, 4.97 ns at the slow corner against
-  5.1, after the engine's tree was rebuilt with fewer buffer levels and the
-  top's tree balanced against the engines' pins (`flow/ace_top/clock_balance.tcl`).
-- The project's own checks on the final results: scan shift through all
-  twelve chains, the four-state reset simulation at both levels, TopMetal2
-  spacing and the engine's floorplan check, each also seen to fail on bad
-  inputs.
-- Both port checks on the synthesized and on the routed netlists.
+- The top's hold, clocks (port register skew, clock-pin slew), crossings,
+  constraints, DRC, LVS, levels, IR drop, power, equivalence and gate-level
+  runs, in its whole run of 02:11.
+- Clock insertion over both levels, 4.79 ns at the slow corner against 5.1.
+- The project's own checks on the third pass's final results: scan shift
+  through all twelve chains, the four-state reset simulation at both
+  levels, TopMetal2 spacing and the floorplan checks of both levels (54.5%
+  each), each also seen to fail on bad inputs.
+- Both port checks on the synthesized and on the routed netlists of the
+  changed RTL.
 
 Open, each with its figure in `signoff/pending`:
 
-- Top setup: -0.95 ns on 73 endpoints, on the merger's word data from the
-  result FIFO's pointer synchronizer. The routed nets of that cone in the
-  spine carry up to 1.8 times their estimated capacitance, and sign-off's
-  slow-corner extraction reads up to 0.65 ns less slack there than the
-  flow's nominal extraction, which the timing ECO repairs on.
-- The 128 frame input skid flops, which placement spreads along the west
-  middle channel up to 1.4 mm from their clock gate's tree in the spine.
-  They set the clock skew over both levels (1.26 ns at the slow corner
-  against 0.7), the port register skew (0.74 ns against 0.5) and the
-  input hold misses (-0.11 ns).
-- Slew on 11 pins and capacitance on 4 pins after the top's timing ECO.
-- Clock-pin slew at the typical corner, 187 ps against 150 on 4 flops.
-- The top's own-area utilization, 56.6% against 53% (727 hold buffers in
-  its ECO), and 233,248 placed cells against the estimate of 79,000, set by
-  the IHP multipliers of the DFT lanes.
-- `make signoff` from a clean checkout has not been run; both levels were
-  built stage by stage in this pass.
+- Top setup: -0.57 ns on 27 endpoints at the slow corner, from the
+  merger's counts through the reorder store's lookup, and -0.004 ns of
+  recovery on `rst_n`. Slew on 4 pins (the sum memories' A_ADDR[3],
+  0.636 ns against 0.595) and capacitance on one (326 fF against 300).
+  Their last stages are nets that the second ECO round added and timed
+  without parasitics. A third round, or an ECO that estimates the wires of
+  the nets it adds, is the next step.
+- Flat timing over both levels: -0.71 ns setup on 50 endpoints at the slow
+  corner; hold and shift pass.
+- Clock skew over both levels, 0.80 ns at the slow corner against 0.7,
+  with `u_engine_2` about 0.2 ns behind `u_engine_0` and the accumulator's
+  flops the latest.
+- 229,872 placed cells against the estimate of 79,000, set by the IHP
+  multipliers of the DFT lanes.
+- The top's ECO stage has no key yet: its second round was run by hand
+  after a fix to the ECO script, so a later `make top` reruns both rounds.
+  `make signoff` from a clean checkout has not been run; both levels were
+  built stage by stage.
 
 ## Use
 
