@@ -78,7 +78,7 @@ export CTS_CLUSTER_DIAMETER = 60
 export CTS_BUF_DISTANCE = 300
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(ACE_FLOW)/common/post_cts.tcl
-# The lead is 0.15 ns, since 0.3 put the SRAM clock pins at the early end
+# The SRAM clock pins lead by 0.15 ns, since 0.3 put them at the early end
 # of a 0.8 ns spread over both levels against a skew limit of 0.7, while the
 # engine's SRAM read paths kept 0.69 ns of slack at sign-off.
 export ACE_SRAM_CLOCK_LEAD = 0.15

@@ -105,7 +105,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # common steps (flow/ace_top/post_cts.tcl).
 export POST_CTS_TCL = $(ACE_FLOW)/ace_top/post_cts.tcl
 export ACE_CLOCK_PIN_SLEW = 0.15
-# The lead is 0.15 ns, as in the engine, so that the sum memories do not
+# The SRAM clock pins lead by 0.15 ns, as in the engine, so that the sum memories do not
 # become the earliest clock pins over both levels.
 export ACE_SRAM_CLOCK_LEAD = 0.15
 export SETUP_SLACK_MARGIN = 0.05

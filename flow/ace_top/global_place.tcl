@@ -67,7 +67,7 @@ for {set pass 0} {$pass < 4 && [llength $stranded] > 0} {incr pass} {
     }
     set stranded $waiting
 }
-# The rest reach the spine only through ports, so they go to its west edge
+# Cells that reach no cell in the spine within four passes go to its west edge
 foreach inst $stranded {
     lassign [$inst getLocation] x y
     set farthest [expr {max($farthest, $spine_west - $x)}]
