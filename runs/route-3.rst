@@ -389,6 +389,16 @@ Tried and stopped
 - The placement variants in the table above were routed globally only,
   from the same floorplan, in flow variants of their own; none is in the
   flow.
+- A third ECO round (02:31, by hand, in a flow variant of its own, not in
+  the flow and not judged by ``signoff run``) started from the second
+  round's database and read -0.57 ns, as sign-off did. It resized 4 cells
+  and rerouted 14 nets. Timed afterwards with OpenSTA on its extraction
+  scaled by 1.12, as sign-off's slow corner is (*flow* reading): setup
+  -0.02 ns on 2 endpoints (``frame_data[74]`` to ``u_input.head_data[74]``
+  and the ``rst_n`` recovery path), no capacitance violation, and the sum
+  memories' slews unchanged (A_ADDR[3] 0.64 ns, A_DIN[11] 0.63 ns and
+  A_DIN[13] 0.61 ns against 0.60). Its slew and capacitance repair listed
+  62 nets and changed none of them, which was not looked into.
 
 Not run
 -------

@@ -85,8 +85,10 @@ Open, each with its figure in `signoff/pending`:
   recovery on `rst_n`. Slew on 4 pins (the sum memories' A_ADDR[3],
   0.636 ns against 0.595) and capacitance on one (326 fF against 300).
   Their last stages are nets that the second ECO round added and timed
-  without parasitics. A third round, or an ECO that estimates the wires of
-  the nets it adds, is the next step.
+  without parasitics. A third round, run by hand and not judged by
+  `signoff run`, read -0.02 ns of setup on 2 endpoints and left the sum
+  memories' slews, so a third round in the flow and a look at why its
+  slew repair changed nothing are the next steps.
 - Flat timing over both levels: -0.71 ns setup on 50 endpoints at the slow
   corner; hold and shift pass.
 - Clock skew over both levels, 0.80 ns at the slow corner against 0.7,
