@@ -14,9 +14,10 @@ Merger setup and the result FIFO
 --------------------------------
 
 Sign-off's setup report of the 19:03 run put the worst paths, and 42 of
-the 73 failing endpoints, through one compare. The read pointer from its synchronizer is
-turned back into binary, subtracted from the write pointer and compared
-with eight, and the result (``space``) selects the merger's next word:
+the 73 failing endpoints, through one compare. The read pointer from its
+synchronizer is turned back into binary, subtracted from the write pointer
+and compared with eight, and the result (``space``) selects the merger's
+next word:
 
 .. code-block:: text
 
@@ -38,7 +39,7 @@ netlists passed on it before the flow was run.
 
 The other 31 started at ``u_store.ready_sent`` (18, worst -0.77 ns),
 ``u_accumulator.operand_square`` (7, into ``u_sumsq`` A_DIN), the store's
-read select and the merger's ring count. Their paths carry slews of 1 to
+read select (3), the merger's ring count (2) and the core reset (1). Their paths carry slews of 1 to
 2.4 ns, which the cells' 2.5 ns limit allows, such as a
 ``sg13g2_a221oi_1`` driving 101 fF, and a ``sg13g2_buf_1`` that the ECO
 had added driving 267 fF into ``u_sumsq`` A_DIN[39] (2.31 ns against the
