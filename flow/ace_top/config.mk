@@ -75,8 +75,9 @@ export ENABLE_DPO = 0
 # Chain 8 takes the top's clk flops and chain 9 its rd_clk flops. Chains 0
 # to 7 run through the engines and are wired in the RTL.
 export ACE_SCAN_CHAINS = clk scan_in[8] scan_out[8] rd_clk scan_in[9] scan_out[9]
-# Logic cells that global placement leaves in the west channel are moved
-# into the spine before the chains are stitched (flow/ace_top/global_place.tcl).
+# After global placement, logic cells west of the spine are moved into it
+# and tie cells are shared, before the chains are stitched
+# (flow/ace_top/global_place.tcl).
 export POST_GLOBAL_PLACE_TCL = $(ACE_FLOW)/ace_top/global_place.tcl
 export POST_RESIZE_TCL = $(ACE_FLOW)/common/connect_supplies.tcl
 export POST_DETAIL_PLACE_TCL = $(ACE_FLOW)/common/connect_supplies.tcl
@@ -105,8 +106,8 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # common steps (flow/ace_top/post_cts.tcl).
 export POST_CTS_TCL = $(ACE_FLOW)/ace_top/post_cts.tcl
 export ACE_CLOCK_PIN_SLEW = 0.15
-# The SRAM clock pins lead by 0.15 ns, as in the engine, so that the sum memories do not
-# become the earliest clock pins over both levels.
+# The SRAM clock pins lead by 0.15 ns, as in the engine, so that the sum
+# memories do not become the earliest clock pins over both levels.
 export ACE_SRAM_CLOCK_LEAD = 0.15
 export SETUP_SLACK_MARGIN = 0.05
 # A hold margin of 0.2 ns put 5,307 hold buffers into the spine after the
