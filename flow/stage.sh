@@ -40,8 +40,8 @@ stage_settings() {
         cts) ;;
         *) skip="$skip|ACE_SRAM_CLOCK_LEAD" ;;
     esac
-    case $1 in
-        final) ;;
+    case $stage in
+        eco) ;;
         *) skip="$skip|ACE_ECO[A-Z_]*" ;;
     esac
     grep -Ev "^export ($skip)=" "$objects/vars.sh"
@@ -179,7 +179,7 @@ case $stage in
         # The timing ECO starts from the routed database in a flow variant
         # of its own, whose final report and GDS are then made as usual.
         # Nets that a round adds have no parasitics until the final report
-        # extracts them, so a second round starts from that extraction.
+        # extracts them, so each later round starts from that extraction.
         mkdir -p "$eco_results"
         rounds=$(orfs_value ACE_ECO_ROUNDS)
         source_results=$results
@@ -189,7 +189,8 @@ case $stage in
             done
             log_stem=6_0_eco
             [[ $round -gt 1 ]] && log_stem=6_0_eco_$round
-            "${orfs[@]}" FLOW_VARIANT=eco RUN_SCRIPT="$root/flow/common/eco.tcl" RUN_LOG_NAME_STEM=$log_stem run
+            ACE_ECO_ROUND=$round "${orfs[@]}" FLOW_VARIANT=eco RUN_SCRIPT="$root/flow/common/eco.tcl" \
+                RUN_LOG_NAME_STEM=$log_stem run
             "${orfs[@]}" FLOW_VARIANT=eco do-6_report
             cp "$eco_results/6_1_fill.sdc" "$eco_results/6_final.sdc"
             source_results=$eco_results

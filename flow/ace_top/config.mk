@@ -128,11 +128,24 @@ export SKIP_REPORT_METRICS = 1
 # where repair after global routing had left 0.03 ns. The timing ECO on the
 # routed database repairs on the extraction scaled to each corner's
 # capacitance (flow/common/eco.tcl), with margins of 0.2 ns for setup and
-# 0.05 ns for hold. One round left a 2.3 ns slew on a sum memory input and
-# 0.5 pF on an engine input, on nets that it had added and timed without
-# parasitics, so a second round repairs on the first round's extraction.
+# 0.05 ns for hold. Nets that a round adds are timed without parasitics, so
+# each round repairs on the one before's extraction. After two rounds,
+# sign-off still read -0.57 ns through nets that the second round had
+# added, so the last round only resizes cells.
 export ACE_ECO = 1
-export ACE_ECO_ROUNDS = 2
+export ACE_ECO_ROUNDS = 4
+export ACE_ECO_BUFFER_ROUNDS = 3
 export ACE_ECO_SETUP_MARGIN = 0.2
 export ACE_ECO_HOLD_MARGIN = 0.05
 export ACE_ECO_CLOCK_SLEW = 0.15
+export ACE_ECO_EXTRACTION_FIRST = 1
+# Drivers over a slew or capacitance limit are resized, and the engines'
+# inputs are held to 0.6 ns of slew, about the SRAM pins' limit.
+export ACE_ECO_DRIVER_SIZING = 1
+export ACE_ECO_BLOCK_INPUT_SLEW = 0.6
+# The rounds that add cells aim every clock sink of both levels at a window
+# of 0.6 ns, against the specification's 0.7. The engine's tree from its pin
+# at the slow corner is 1.59 to 2.06 ns, from u_engine_1's and u_engine_3's
+# pins in the third pass's flat timing.
+export ACE_ECO_CLOCK_WINDOW = 0.6
+export ACE_ECO_ENGINE_TREE = 1.59 2.06

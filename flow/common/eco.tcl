@@ -7,7 +7,52 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_0_source.odb 6_0_source.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-# CONSTRAINTS AND PARASITICS
+# ECO SETTINGS
+# Settings that the engine's signed-off ECO did not have keep its behaviour
+# when they are unset.
+proc eco_setting {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return $::env($name)
+    }
+    return $default
+}
+set round [eco_setting ACE_ECO_ROUND 1]
+set buffer_rounds [eco_setting ACE_ECO_BUFFER_ROUNDS $round]
+set extraction_first [eco_setting ACE_ECO_EXTRACTION_FIRST 0]
+set driver_sizing [eco_setting ACE_ECO_DRIVER_SIZING 0]
+set block_input_slew [eco_setting ACE_ECO_BLOCK_INPUT_SLEW 0]
+
+# PARASITICS
+# The kit's extraction is nominal. The slow corner is timed with 12% more
+# capacitance and the fast corner with 12% less, as at sign-off, because
+# the nominal extraction left the top's merger paths 0.65 ns better than
+# sign-off read them.
+proc read_extraction {} {
+    set cap_scale {slow 1.12 typ 1 fast 0.88}
+    set spef_file [open $::env(RESULTS_DIR)/6_0_source.spef]
+    set spef [read $spef_file]
+    close $spef_file
+    foreach corner $::env(CORNERS) {
+        set scale [dict get $cap_scale $corner]
+        if {![regsub {\*C_UNIT 1 PF} $spef "*C_UNIT $scale PF" corner_spef]} {
+            utl::error FLW 944 "6_0_source.spef has no capacitance unit of 1 PF"
+        }
+        set corner_file [open $::env(RESULTS_DIR)/6_0_source_$corner.spef w]
+        puts -nonewline $corner_file $corner_spef
+        close $corner_file
+        read_spef -corner $corner $::env(RESULTS_DIR)/6_0_source_$corner.spef
+    }
+}
+
+# Port delays refer to the register nearest the mean clock arrival, which
+# the constraints pick when they are read. Sign-off reads them after the
+# extraction. Read before it, the pick saw no wire delay, and the top's
+# reset input was timed against a register 0.26 ns earlier than sign-off's.
+if {$extraction_first} {
+    read_extraction
+}
+
+# CONSTRAINTS
 # The constraints are sign-off's functional mode, not the flow's with free
 # test controls, whose paths through the reset bypass no repair can meet.
 set ::clock_tree_built 1
@@ -15,26 +60,9 @@ set ::env(ACE_SCAN_FREE) 0
 set ::env(SIGNOFF_MODE) func
 source $::env(ACE_SDC)
 set_propagated_clock [all_clocks]
-
-# The kit's extraction is nominal. The slow corner is timed with 12% more
-# capacitance and the fast corner with 12% less, as at sign-off, because
-# the nominal extraction left the top's merger paths 0.65 ns better than
-# sign-off read them.
-set cap_scale {slow 1.12 typ 1 fast 0.88}
-set spef_file [open $::env(RESULTS_DIR)/6_0_source.spef]
-set spef [read $spef_file]
-close $spef_file
-foreach corner $::env(CORNERS) {
-    set scale [dict get $cap_scale $corner]
-    if {![regsub {\*C_UNIT 1 PF} $spef "*C_UNIT $scale PF" corner_spef]} {
-        utl::error FLW 944 "6_0_source.spef has no capacitance unit of 1 PF"
-    }
-    set corner_file [open $::env(RESULTS_DIR)/6_0_source_$corner.spef w]
-    puts -nonewline $corner_file $corner_spef
-    close $corner_file
-    read_spef -corner $corner $::env(RESULTS_DIR)/6_0_source_$corner.spef
+if {!$extraction_first} {
+    read_extraction
 }
-unset spef corner_spef
 report_worst_slack -max
 report_worst_slack -min
 
@@ -49,6 +77,198 @@ foreach inst [$block getInsts] {
     }
 }
 global_route -start_incremental
+
+# CLOCK WINDOW
+# The tree was balanced on placement estimates. On the extraction the
+# engines' clock pins came out 0.31 ns apart and the top's configuration
+# registers 0.71 ns before its accumulator, so the clock check over both
+# levels read 0.80 ns of skew against 0.7. In each round that adds cells, each engine pin gets
+# buffers up to the latest one, and each of the top's gated branches and
+# SRAM clock pins that starts before the window gets buffers in front of
+# it. Each round corrects the one before on its extraction, which includes
+# the buffers that it added at slow register clock pins and the load that
+# it took off the nets above the engine pins. The window ends at the
+# latest sink, top or engine, and the engine's own tree from its pin
+# (ACE_ECO_ENGINE_TREE) comes from flat timing, because its view is written
+# from the nominal extraction behind an ideal clock driver.
+set clock_window [eco_setting ACE_ECO_CLOCK_WINDOW 0]
+
+proc clock_arrival {name} {
+    return [get_property [sta::find_pin $name] arrival_max_rise]
+}
+
+# The timer has no vertex property for a pin that only leads into a clock
+# tree path, so a block's pin is read from the report of a path through it.
+proc block_clock_arrival {pin_name} {
+    sta::redirect_string_begin
+    report_checks -through [get_pins $pin_name] -path_delay max -format full_clock_expanded -digits 4
+    set report [sta::redirect_string_end]
+    foreach line [split $report \n] {
+        if {[regexp {^\s*[-0-9.]+\s+([-0-9.]+)\s+[\^v]\s+(\S+)\s} $line -> time name] && $name eq $pin_name} {
+            return $time
+        }
+    }
+    utl::error FLW 950 "No clock arrival found at $pin_name"
+}
+
+proc iterm_name {iterm} {
+    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# Clock sinks below a net, through buffers and clock gates, and the gates
+proc clock_tree {net} {
+    set sinks {}
+    set gates {}
+    set nets [list $net]
+    while {[llength $nets]} {
+        set net [lindex $nets end]
+        set nets [lrange $nets 0 end-1]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match sg13g2_antenna* $master]} continue
+            if {[regexp {^sg13g2_(buf|inv|slgcp|lgcp)} $master]} {
+                if {[string match *lgcp* $master]} {
+                    lappend gates $inst
+                }
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend nets [$output getNet]
+                    }
+                }
+            } else {
+                lappend sinks $iterm
+            }
+        }
+    }
+    return [list $sinks $gates]
+}
+
+proc is_engine_pin {iterm} {
+    return [expr {[[[$iterm getInst] getMaster] isBlock] && [[$iterm getMTerm] getName] eq "clk"}]
+}
+
+proc insert_clock_buffers {block iterm master count tag} {
+    set input [$iterm getNet]
+    set box [$iterm getBBox]
+    set index 0
+    for {set added 0} {$added < $count} {incr added} {
+        # A later round finds the earlier rounds' buffers
+        while {[$block findInst clock_window_${tag}_$index] ne "NULL"
+               || [$block findNet clock_window_${tag}_${index}_net] ne "NULL"} {
+            incr index
+        }
+        set name clock_window_${tag}_$index
+        set buffer [odb::dbInst_create $block $master $name]
+        set net [odb::dbNet_create $block ${name}_net]
+        $net setSigType CLOCK
+        $buffer setLocation [$box xCenter] [$box yCenter]
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $input
+        [$buffer findITerm X] connect $net
+        set input $net
+    }
+    $iterm disconnect
+    $iterm connect $input
+}
+
+if {$clock_window > 0} {
+    lassign $::env(ACE_ECO_ENGINE_TREE) tree_min tree_max
+    set window_master [[ord::get_db] findMaster sg13g2_buf_8]
+
+    # Delay of one buffer in the tree builder's delay chains
+    set delays {}
+    foreach inst [$block getInsts] {
+        if {![string match delaybuf_* [$inst getName]]} continue
+        set name [$inst getName]
+        lappend delays [expr {[clock_arrival $name/X] - [clock_arrival $name/A]}]
+    }
+    set unit [expr {[tcl::mathop::+ {*}$delays] / [llength $delays]}]
+
+    # Engine pins and the top's own sinks on clk
+    lassign [clock_tree [[$block findBTerm clk] getNet]] tree_sinks gates
+    set engines {}
+    set top_sinks [dict create]
+    foreach iterm $tree_sinks {
+        if {[is_engine_pin $iterm]} {
+            lappend engines $iterm
+        } else {
+            dict set top_sinks [iterm_name $iterm] [clock_arrival [iterm_name $iterm]]
+        }
+    }
+    set top_arrivals [dict values $top_sinks]
+    set engine_arrivals [lmap iterm $engines {block_clock_arrival [iterm_name $iterm]}]
+    set latest_engine [tcl::mathfunc::max {*}$engine_arrivals]
+    set window_end [expr {max($latest_engine + $tree_max, [tcl::mathfunc::max {*}$top_arrivals])}]
+    set window_start [expr {$window_end - $clock_window}]
+    utl::info FLW 951 [format "Clock window: engine pins %s ns, top sinks %.3f to %.3f ns, %d buffers of %.3f ns" \
+        [lmap time $engine_arrivals {format %.3f $time}] [tcl::mathfunc::min {*}$top_arrivals] \
+        [tcl::mathfunc::max {*}$top_arrivals] [llength $delays] $unit]
+
+    # Later rounds only report the window
+    set insert [expr {$round <= $buffer_rounds}]
+    set engine_buffers 0
+    set engine_pins {}
+    foreach iterm $engines arrival $engine_arrivals {
+        set count [expr {$insert ? int(round(($latest_engine - $arrival) / $unit)) : 0}]
+        if {$count > 0} {
+            insert_clock_buffers $block $iterm $window_master $count [[$iterm getInst] getName]
+            incr engine_buffers $count
+        }
+        lappend engine_pins [expr {$arrival + $count * $unit}]
+    }
+
+    # Gated branches of the top that start before the window, as long as
+    # their latest sink stays inside it
+    set gate_buffers 0
+    set gated 0
+    foreach inst $gates {
+        set clock_pin [$inst findITerm CLK]
+        set gate_sinks [lindex [clock_tree [[$inst findITerm GCLK] getNet]] 0]
+        if {![llength $gate_sinks] || [lsearch [lmap iterm $gate_sinks {is_engine_pin $iterm}] 1] >= 0} continue
+        set arrivals [lmap iterm $gate_sinks {clock_arrival [iterm_name $iterm]}]
+        set first [tcl::mathfunc::min {*}$arrivals]
+        set last [tcl::mathfunc::max {*}$arrivals]
+        if {!$insert || $first >= $window_start} continue
+        set count [expr {int(ceil(($window_start - $first) / $unit))}]
+        set count [expr {min($count, int(floor(($window_end - $last) / $unit)))}]
+        if {$count > 0} {
+            insert_clock_buffers $block $clock_pin $window_master $count [$inst getName]
+            incr gate_buffers $count
+            incr gated
+            foreach iterm $gate_sinks {
+                dict set top_sinks [iterm_name $iterm] [expr {[dict get $top_sinks [iterm_name $iterm]] + $count * $unit}]
+            }
+        }
+    }
+
+    # SRAM clock pins lead the flops by design, but not out of the window
+    set sram_buffers 0
+    if {$insert} {
+        foreach iterm $tree_sinks {
+            set name [iterm_name $iterm]
+            if {[is_engine_pin $iterm] || ![[[$iterm getInst] getMaster] isBlock] || [dict get $top_sinks $name] >= $window_start} continue
+            set arrival [dict get $top_sinks $name]
+            set count [expr {int(ceil(($window_start - $arrival) / $unit))}]
+            set count [expr {min($count, int(floor(($window_end - $arrival) / $unit)))}]
+            if {$count > 0} {
+                insert_clock_buffers $block $iterm $window_master $count [[$iterm getInst] getName]
+                incr sram_buffers $count
+                dict set top_sinks $name [expr {$arrival + $count * $unit}]
+            }
+        }
+    }
+    utl::info FLW 952 [format "Clock window %.3f to %.3f ns: %d buffers before engine pins, %d before %d clock gates, %d before SRAM clock pins" \
+        $window_start $window_end $engine_buffers $gate_buffers $gated $sram_buffers]
+
+    # The estimate for the next extraction
+    set top_arrivals [dict values $top_sinks]
+    set earliest [expr {min([tcl::mathfunc::min {*}$engine_pins] + $tree_min, [tcl::mathfunc::min {*}$top_arrivals])}]
+    set latest [expr {max([tcl::mathfunc::max {*}$engine_pins] + $tree_max, [tcl::mathfunc::max {*}$top_arrivals])}]
+    utl::info FLW 953 [format "Expected engine pins %s ns, sinks %.3f to %.3f ns, skew %.3f ns" \
+        [lmap time $engine_pins {format %.3f $time}] $earliest $latest [expr {$latest - $earliest}]]
+}
 
 # CLOCK PIN SLEW
 # A flop that the tree builder hung straight on a long branch net saw a
@@ -91,7 +311,142 @@ utl::info FLW 942 "Buffered $slow_pins register clock pins over $::env(ACE_ECO_C
 # Slew and capacitance first, since repair after global routing is left
 # out at the top
 repair_design -cap_margin $::env(CAP_MARGIN) -slew_margin 10
-repair_timing -setup_margin $::env(ACE_ECO_SETUP_MARGIN) -hold_margin $::env(ACE_ECO_HOLD_MARGIN) -verbose
+
+# DRIVER SIZING
+# repair_design buffers no net whose parasitics come from the extraction
+# (RSZ-0075), and left 4 slew misses on the sum memories' address and data
+# pins. Each driver that still breaks a slew or capacitance limit at the
+# slow corner is swapped for the next larger cell of its family. The
+# engines' views give scalar setup and hold at their inputs, characterized
+# behind the engine constraints' driving cell, so their input pins are held
+# to ACE_ECO_BLOCK_INPUT_SLEW as well. Flat timing read 1.62 ns of slew at
+# one engine reset input and 0.41 ns of setup lost behind it.
+proc limit_violations {block_input_slew} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -max_capacitance -violators -corner slow
+    set text [sta::redirect_string_end]
+    set pins {}
+    foreach line [split $text \n] {
+        if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name]} {
+            lappend pins [get_pins $name]
+        }
+    }
+    if {$block_input_slew > 0} {
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {![[$inst getMaster] isBlock]} continue
+            foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction==input"] {
+                if {[get_property $pin slew_max] > $block_input_slew} {
+                    lappend pins $pin
+                }
+            }
+        }
+    }
+    return $pins
+}
+
+proc larger_cell {cell} {
+    if {![regexp {^(.*)_([0-9]+)$} [get_name $cell] -> family drive]} {
+        return ""
+    }
+    set best ""
+    set best_drive 0
+    foreach candidate [get_lib_cells -quiet */${family}_*] {
+        set name [get_name $candidate]
+        if {$name in $::env(DONT_USE_CELLS) || ![regexp {_([0-9]+)$} $name -> size]} continue
+        if {$size <= $drive || ($best ne "" && $size >= $best_drive)} continue
+        if {![sta::equiv_cell_ports $cell $candidate]} continue
+        set best $candidate
+        set best_drive $size
+    }
+    return $best
+}
+
+# A register is never resized here, since its clock, reset and scan enable
+# nets would all be routed again. In the crowded spine the incremental
+# global routing of a round that resized 141 flops had not ended after
+# 27 minutes.
+proc size_drivers {block_input_slew} {
+    set registers [dict create]
+    foreach inst [all_registers -cells] {
+        dict set registers [get_full_name $inst] 1
+    }
+    set resized 0
+    for {set pass 0} {$pass < 4} {incr pass} {
+        set drivers {}
+        foreach pin [limit_violations $block_input_slew] {
+            foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+                set inst [get_cells -of_objects $driver]
+                dict set drivers [get_full_name $inst] $inst
+            }
+        }
+        set changed 0
+        dict for {name inst} $drivers {
+            if {[dict exists $registers $name]} continue
+            set cell [get_lib_cells -of_objects $inst]
+            set larger [larger_cell $cell]
+            if {$larger eq ""} {
+                utl::warn FLW 948 "No larger cell than [get_name $cell] for $name"
+                continue
+            }
+            replace_cell $inst $larger
+            incr changed
+        }
+        if {!$changed} break
+        incr resized $changed
+    }
+    set left [llength [limit_violations $block_input_slew]]
+    utl::info FLW 949 "Driver sizing resized $resized cells, $left pins over their limit remain"
+}
+
+# A memory's output cannot be resized. One that breaks its capacitance or
+# slew limit, or in a round that adds cells is within 10% of its
+# capacitance limit, gets a buffer beside its pin, since wires that later
+# rounds route beside its net can push it over (u_sumsq A_DOUT[6] read
+# 65.09 fF against 64 at sign-off after a round that only resized cells).
+proc buffer_macro_outputs {fraction} {
+    sta::redirect_string_begin
+    report_check_types -max_capacitance -corner slow -max_count 2000
+    set text [sta::redirect_string_end]
+    set pins {}
+    foreach line [split $text \n] {
+        if {[regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+[-0-9.]+} $line -> name limit load]
+            && $load > $fraction * $limit} {
+            lappend pins [get_pins $name]
+        }
+    }
+    lappend pins {*}[limit_violations 0]
+    set block [ord::get_db_block]
+    set buffered {}
+    foreach pin $pins {
+        if {[get_property $pin direction] ne "output"} continue
+        set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+        if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} continue
+        set net [get_nets -of_objects $pin]
+        if {[get_full_name $net] in $buffered} continue
+        lappend buffered [get_full_name $net]
+        set box [[$inst findITerm [get_property $pin lib_pin_name]] getBBox]
+        insert_buffer -net $net -buffer_cell sg13g2_buf_4 \
+            -location [list [ord::dbu_to_microns [$box xCenter]] [ord::dbu_to_microns [$box yCenter]]] \
+            -buffer_name macro_output_buffer -net_name macro_output_net
+    }
+    utl::info FLW 954 "Buffered [llength $buffered] memory outputs"
+}
+
+if {$driver_sizing} {
+    size_drivers $block_input_slew
+    buffer_macro_outputs [expr {$round <= $buffer_rounds ? 0.9 : 1.0}]
+}
+
+# Nets that a round adds get no parasitics until the next extraction, so
+# the rounds after ACE_ECO_BUFFER_ROUNDS only resize cells for setup, which
+# keeps every net's extraction valid, and add hold buffers.
+if {$round <= $buffer_rounds} {
+    repair_timing -setup_margin $::env(ACE_ECO_SETUP_MARGIN) -hold_margin $::env(ACE_ECO_HOLD_MARGIN) -verbose
+} else {
+    repair_timing -setup -setup_margin $::env(ACE_ECO_SETUP_MARGIN) -skip_buffering -skip_gate_cloning \
+        -skip_pin_swap -skip_buffer_removal -verbose
+    repair_timing -hold -hold_margin $::env(ACE_ECO_HOLD_MARGIN) -verbose
+}
 
 # Legalize the new cells and the resized ones around the locked rest
 set changed {}
