@@ -162,6 +162,13 @@ clock gate, at that arrival plus the middle of the engine's minimum and
 maximum tree paths. The top's flops then fall inside the engines' own
 spread instead of after it.
 
+That balance rests on placement estimates. On the routed top's extraction
+the engine pins came out 0.31 ns apart and the skew over both levels at
+0.80 ns, so the timing ECO balances the tree again on each round's
+extraction. It buffers the engine pins up to the latest one and delays
+every gated branch and SRAM clock pin of the top that starts before a
+0.6 ns window ending at the latest sink (*Fourth pass* run record).
+
 The SRAM clock pins sit at the early edge of the skew window. After the
 tree is built, each SRAM clock pin is moved up its branch, one buffer at a
 time, until it arrives 0.15 ns ahead of the mean flop arrival at the slow

@@ -317,3 +317,20 @@ top after its ECO at 18:57):
 
 All twelve runs gave identical result streams. The synthesized netlists
 did not change, so their checks were not repeated.
+
+Fourth pass
+-----------
+
+The top's timing ECO changed its routed netlist again (run C of the
+*Fourth pass* run record), so both checks on the final netlists ran on the
+netlists that its 05:46 sign-off run judged, with the engine unchanged:
+
+.. code-block:: text
+
+   IHP: 18 memories, 239 clock gates (2 RM_IHPSG13_1P_256x64_c2_bm_bist, 16 RM_IHPSG13_1P_512x64_c2_bm_bist, 239 sg13g2_slgcp_1)
+   REMAP PASS
+   run test=workload: 1030 words, 21 records, identical
+   run test=random,seed=2: 792 words, 16 records, identical
+   STREAMS IDENTICAL
+
+All twelve runs gave identical result streams.

@@ -41,3 +41,9 @@ route-3,ace_top,eco,-1.539,-67.74,,,,,,01:31; before the ECO on the slow corner'
 route-3,ace_top,eco,-0.47,,0.03,,0,,,01:47; after round 1 (29 clock-pin buffers; 32 repair buffers; 97 hold buffers; 531 nets rerouted) on its extraction
 route-3,ace_top,eco,,,,,0,,,02:11; round 2 run by hand after the ECO script's naming fix: 9 resized; 9 repair buffers; 26 hold buffers; 100 nets rerouted
 route-3,ace_top,signoff,-0.566,-6.345,0.050,0,0,566024,25848,02:11; whole run with --record: 27 checks pass incl. DRC and LVS; slack and electrical open; FAIL from a stale clocks row in the pending list (removed); 54.5% own-area utilization
+route-4,ace_engine,eco,,,,,0,,,03:47 to 04:00; final; ECO and views again with the fourth pass's scripts and none of their new settings: database; DEF; netlist; views and abstract byte-identical to the signed-off engine
+route-4,ace_top,eco,,,,,0,,,03:40; first try with driver sizing of registers: 141 flops resized; 1048 nets; incremental global routing still in maze routing after 27 minutes; stopped
+route-4,ace_top,signoff,0.032,,0.050,0,0,566579,25852,04:19; run A: three ECO rounds (extraction read first; driver sizing; last round resizes only); whole run without --record; 28 checks pass; capacitance on u_sumsq A_DOUT[6] 65.09 fF against 64; flat -0.144 ns; clock skew 0.785 ns
+route-4,ace_top,signoff,0.032,,0.050,0,0,567428,25893,05:04; run B: four rounds with the clock window; whole run without --record; capacitance on u_sumsq A_DOUT[6] 65.07 fF; flat -0.148 ns; clock skew 0.601 ns (pass)
+route-4,ace_top,signoff,-0.010,-0.017,0.050,0,0,567758,25915,05:46; run C: run B and memory output buffers; whole run with --record: SIGNOFF OPEN; 29 checks pass; recovery -0.010 ns on rst_n; flat -0.181 ns; clock skew 0.602 ns (pass); port checks pass
+route-4,ace_top,eco,,,,,,,,06:13; run D (input buffer moved to the rst_n pin) stopped in round 1 with FLW-0943: one antenna violation left after 5 rounds of repair

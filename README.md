@@ -11,43 +11,42 @@ out 64 bits wide on an asynchronous readout clock. Four hardened engine
 partitions (`ace_engine`, four 512 x 64 frame banks each) sit in a top
 (`ace_top`) with two 256 x 64 sum memories.
 
-![Routed top with its four engines](runs/route-3-ace_top.png)
+![Routed top with its four engines](runs/route-4-ace_top.png)
 
 **Status: not signed off.** The engine's whole sign-off run of 22:28 gave
-SIGNOFF PASS. The top's whole run of 02:11, on the third pass's database,
-passed 27 checks, DRC and LVS among them, with hold, clocks and port skew
-now met. Setup (-0.57 ns on 27 endpoints), one recovery path (-0.004 ns)
-and slew and capacitance on 5 pins are open in `signoff/pending`; the
-run's verdict was FAIL only because the pending list still held a clocks
-row, since removed. The runs are recorded in `runs/route-3.rst`, and the
-figures below name the run that gave them.
+SIGNOFF PASS. The top's whole run of 05:46, on the fourth pass's database,
+gave SIGNOFF OPEN: 29 checks pass, DRC and LVS among them, with setup,
+hold, slew and capacitance met. One recovery path is open in
+`signoff/pending`: `rst_n` to the core reset synchronizer misses by
+0.010 ns at the slow corner. The runs are recorded in `runs/route-4.rst`,
+and the figures below name the run that gave them.
 
 ## Targets
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 115 MHz (8.695 ns) | engine setup slack +0.320 ns at the slow corner (22:28); top -0.566 ns on 27 endpoints (02:11, miss) | runs/route-3.rst |
-| hold | no violation at the slow and fast corners | engine +0.088 ns, top +0.050 ns (fast corner, 22:28 and 02:11) | runs/route-3.rst |
-| readout clock | 62.5 MHz, asynchronous | readout tree 2.15 ns of insertion and 0.28 ns of skew at the slow corner (flat check, 02:30); its paths meet setup and hold | runs/route-3.rst |
-| scan shift | 25 MHz | shift mode meets setup and hold at both levels (22:28, 02:11); flat shift setup +12.2 ns | runs/route-3.rst |
+| core clock | 115 MHz (8.695 ns) | engine setup slack +0.320 ns at the slow corner (22:28); top setup met, recovery -0.010 ns on `rst_n` (05:46, miss) | runs/route-4.rst |
+| hold | no violation at the slow and fast corners | engine +0.088 ns, top +0.050 ns (fast corner, 22:28 and 05:46) | runs/route-4.rst |
+| readout clock | 62.5 MHz, asynchronous | readout tree 2.15 ns of insertion and 0.29 ns of skew at the slow corner (flat check on the 05:46 run); its paths meet setup and hold | runs/route-4.rst |
+| scan shift | 25 MHz | shift mode meets setup and hold at both levels (22:28, 05:46); flat shift setup +12.4 ns | runs/route-4.rst |
 | setup / hold uncertainty | 0.26 ns / 50 ps | in the SDC of both levels, judged by sign-off's sdc check | constraints/ |
-| port budgets | frame 3.9 ns, readout 6.4 ns, scan 40% of the shift period | in the SDC of both levels; the sdc and constrained checks pass at both levels; port register skew at the top 0.129 ns against 0.5 (02:11) | runs/route-3.rst |
-| clock insertion delay | at most 5.1 ns over both levels | 4.79 ns at the slow corner and 2.17 ns at the fast corner (flat check, 02:30) | runs/route-3.rst |
-| clock skew | at most 0.7 ns over both levels | 0.80 ns at the slow corner (miss) and 0.36 ns at the fast corner (flat check, 02:30) | runs/route-3.rst |
-| partition utilization | 53% | engine 54.5%, top's own area 54.5% (own check, 53% with 3 points allowed) | runs/route-3.rst |
+| port budgets | frame 3.9 ns, readout 6.4 ns, scan 40% of the shift period | in the SDC of both levels; the sdc and constrained checks pass at both levels; port register skew at the top 0.428 ns against 0.5 (05:46) | runs/route-4.rst |
+| clock insertion delay | at most 5.1 ns over both levels | 4.81 ns at the slow corner and 2.18 ns at the fast corner (flat check on the 05:46 run) | runs/route-4.rst |
+| clock skew | at most 0.7 ns over both levels | 0.602 ns at the slow corner and 0.325 ns at the fast corner (flat check on the 05:46 run) | runs/route-4.rst |
+| partition utilization | 53% | engine 54.5%, top's own area 54.6% (own check, 53% with 3 points allowed) | runs/route-4.rst |
 | channels between partitions | at most 50 um | 49.1 um (west and east middle channels) | scripts/check_floorplan.tcl |
-| static IR drop | engine 2.0%, top 1.0% (3% per rail) | engine 0.06% (22:28), top 0.09% (02:11) | runs/route-3.rst |
-| routing layers | engine Metal1 to Metal5, top to TopMetal1, no TopMetal2 | as specified; no TopMetal2 shape in either GDS | runs/route-3.rst |
-| DRC and LVS | no violation, no waiver | engine: DRC 0 with the main and extra rules, LVS clean (22:28); top: DRC 0 with the main rules (the extra rules are left out, as at a release of over 10,000 cells), LVS clean (02:11) | runs/route-3.rst |
+| static IR drop | engine 2.0%, top 1.0% (3% per rail) | engine 0.06% (22:28), top 0.09% (05:46) | runs/route-4.rst |
+| routing layers | engine Metal1 to Metal5, top to TopMetal1, no TopMetal2 | as specified; no TopMetal2 shape in either GDS | runs/route-4.rst |
+| DRC and LVS | no violation, no waiver | engine: DRC 0 with the main and extra rules, LVS clean (22:28); top: DRC 0 with the main rules (the extra rules are left out, as at a release of over 10,000 cells), LVS clean (05:46) | runs/route-4.rst |
 | throughput | one frame per 1,024 cycles | 1,024 cycles per frame (bench `workload`) | bench |
 | gather rate | at least 1.1 samples per cycle | 1.70 at the port (bench `workload`); model worst case 1.32 | runs/gather-model.rst |
 | coordinate to sample latency | at most 9 cycles | 7 cycles (engine RTL) | |
-| cells | about 17,000 per engine, 11,000 top, 79,000 placed | 51,006 per engine and 25,848 in the top, 229,872 in all (miss against the estimate) | runs/route-3.rst |
+| cells | about 17,000 per engine, 11,000 top, 79,000 placed | 51,006 per engine and 25,915 in the top, 229,939 in all (miss against the estimate) | runs/route-4.rst |
 | outline | about 3:2 | top 4,230.72 x 2,816.10 um (1.50:1), engine 1,924.32 x 1,360.80 um | runs/route-1.rst |
-| coverage | 90% of lines and branches | 99.3% of lines and 98.9% of branches over both levels (02:11) | runs/route-3.rst (sign-off) |
-| mutants | 26 of 30 and 14 of 20 | 26 of 30 and 18 of 20 at the top (02:11), 26 of 30 and 14 of 20 at the engine (22:28) | runs/route-3.rst (sign-off) |
-| port check: remap table | every memory and clock gate mapped | REMAP PASS on the synthesized and on the routed netlists (third pass) | runs/route-3.rst |
-| port check: result streams | sky130 and IHP bit-identical | identical on all 12 runs, on the synthesized and on the routed netlists (third pass) | runs/route-3.rst |
+| coverage | 90% of lines and branches | 99.3% of lines and 98.9% of branches over both levels (05:46) | runs/route-4.rst (sign-off) |
+| mutants | 26 of 30 and 14 of 20 | 26 of 30 and 18 of 20 at the top (05:46), 26 of 30 and 14 of 20 at the engine (22:28) | runs/route-4.rst (sign-off) |
+| port check: remap table | every memory and clock gate mapped | REMAP PASS on the synthesized and on the routed netlists (fourth pass) | runs/route-4.rst |
+| port check: result streams | sky130 and IHP bit-identical | identical on all 12 runs, on the synthesized and on the routed netlists (fourth pass) | runs/route-4.rst |
 
 ## Closed and open
 
@@ -67,39 +66,37 @@ Closed:
   extraction scaled to each corner: SIGNOFF PASS in its whole run of 22:28
   (DRC with the kit's extra rules, LVS, timing in both modes at three
   corners, IR drop, power, gate-level runs, equivalence and its record).
-- The top's hold, clocks (port register skew, clock-pin slew), crossings,
-  constraints, DRC, LVS, levels, IR drop, power, equivalence and gate-level
-  runs, in its whole run of 02:11.
-- Clock insertion over both levels, 4.79 ns at the slow corner against 5.1.
-- The project's own checks on the third pass's final results: scan shift
+- The top's timing ECO (`flow/common/eco.tcl`) in four rounds on each
+  round's extraction: port budgets referred as at sign-off, drivers and
+  memory outputs over their limits resized or buffered, a last round that
+  only resizes, and the clock tree balanced again over both levels.
+- The top's setup, hold, slew, capacitance, clocks (port register skew,
+  clock-pin slew), crossings, constraints, DRC, LVS, levels, IR drop,
+  power, equivalence and gate-level runs, in its whole run of 05:46.
+- Clock insertion and skew over both levels: 4.81 ns and 0.602 ns at the
+  slow corner, against 5.1 and 0.7.
+- The project's own checks on the fourth pass's final results: scan shift
   through all twelve chains, the four-state reset simulation at both
-  levels, TopMetal2 spacing and the floorplan checks of both levels (54.5%
-  each), each also seen to fail on bad inputs.
-- Both port checks on the synthesized and on the routed netlists of the
-  changed RTL.
+  levels, TopMetal2 spacing, the floorplan checks of both levels (54.5%
+  and 54.6%) and the clock tree, each also seen to fail on bad inputs.
+- Both port checks on the synthesized and on the routed netlists.
 
 Open, each with its figure in `signoff/pending`:
 
-- Top setup: -0.57 ns on 27 endpoints at the slow corner, from the
-  merger's counts through the reorder store's lookup, and -0.004 ns of
-  recovery on `rst_n`. Slew on 4 pins (the sum memories' A_ADDR[3],
-  0.636 ns against 0.595) and capacitance on one (326 fF against 300).
-  Their last stages are nets that the second ECO round added and timed
-  without parasitics. A third round, run by hand and not judged by
-  `signoff run`, read -0.02 ns of setup on 2 endpoints and left the sum
-  memories' slews, so a third round in the flow and a look at why its
-  slew repair changed nothing are the next steps.
-- Flat timing over both levels: -0.71 ns setup on 50 endpoints at the slow
-  corner; hold and shift pass.
-- Clock skew over both levels, 0.80 ns at the slow corner against 0.7,
-  with `u_engine_2` about 0.2 ns behind `u_engine_0` and the accumulator's
-  flops the latest.
-- 229,872 placed cells against the estimate of 79,000, set by the IHP
+- Top recovery: `rst_n` to the core reset synchronizer misses by 0.010 ns
+  at the slow corner. The port's buffer sits beside the synchronizer,
+  1,020 um up the spine from the pin, so the port's own driver runs the
+  whole wire. Moving that buffer to the pin in the ECO left an antenna
+  violation that five rounds of repair did not clear.
+- Flat timing over both levels: -0.181 ns setup on 5 endpoints at the slow
+  corner, on `rst_n` (against a reference register picked among both
+  levels' registers) and the accumulator's sums (0.19 ns worse flat than
+  at sign-off, cause not found); hold and shift pass.
+- 229,939 placed cells against the estimate of 79,000, set by the IHP
   multipliers of the DFT lanes.
-- The top's ECO stage has no key yet: its second round was run by hand
-  after a fix to the ECO script, so a later `make top` reruns both rounds.
-  `make signoff` from a clean checkout has not been run; both levels were
-  built stage by stage.
+- `make signoff` from a clean checkout has not been run; both levels were
+  built stage by stage, and the fourth pass's top from the third pass's
+  routed database.
 
 ## Use
 
