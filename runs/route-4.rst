@@ -256,9 +256,21 @@ The port path differs from sign-off's because the flat session's
 ``at_mean_arrival`` picks its reference among all 27,136 registers of both
 levels (a ``u_engine_3`` flop at 4.48 ns in run B), where sign-off picks
 among the top's own (a ``u_store`` flop). The accumulator's paths read
-+0.122 ns (``low_sum[30]``) at sign-off and -0.064 ns flat, and the cause
-of that difference of 0.19 ns was not found in this pass. Hold passes flat
-at every corner (+0.043 ns slow, +0.014 ns fast), and so does shift mode.
++0.122 ns (``low_sum[30]``) at sign-off and -0.064 ns flat. That
+difference is the cell library: flat timing reads the kit's Liberty in
+``$PDK_ROOT`` (revision 0.1.4), while the flow and sign-off read the copy
+that ships with the flow scripts (revision 0.1.3). A flat session of run C
+on the flow's copy, made by hand with the make variable for the slow
+corner's libraries set to it, gave:
+
+.. code-block:: text
+
+   -0.140 rst_n -> u_core_reset.stage_2$_DFF_PN0_ (recovery)
+   +0.122 u_accumulator.operand_sum[1]$_SDFF_PP0_ -> u_accumulator.low_sum[30]$_DFF_P_
+
+which is sign-off's figure for the accumulator's path. The flat check
+keeps the kit's library, and its miss stands. Hold passes flat at every
+corner (+0.043 ns slow, +0.014 ns fast), and so does shift mode.
 
 Not checked
 -----------
@@ -268,3 +280,6 @@ Not checked
   byte-identical to those of the 22:28 run.
 - ``make signoff`` from a clean checkout has not been run. Each run above
   was made stage by stage from the third pass's routed top.
+- Which cell library revision the design should be signed off with was
+  not settled. Both levels were built and signed off on the flow's copy
+  (0.1.3), and only flat timing reads the kit's (0.1.4).

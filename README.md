@@ -90,8 +90,11 @@ Open, each with its figure in `signoff/pending`:
   violation that five rounds of repair did not clear.
 - Flat timing over both levels: -0.181 ns setup on 5 endpoints at the slow
   corner, on `rst_n` (against a reference register picked among both
-  levels' registers) and the accumulator's sums (0.19 ns worse flat than
-  at sign-off, cause not found); hold and shift pass.
+  levels' registers) and the accumulator's sums; hold and shift pass. The
+  accumulator's paths read 0.19 ns worse flat than at sign-off because
+  flat timing reads the kit's cell library (revision 0.1.4), while the
+  flow and sign-off read the flow scripts' copy (revision 0.1.3), and
+  which of the two the design is signed off with is not settled.
 - 229,939 placed cells against the estimate of 79,000, set by the IHP
   multipliers of the DFT lanes.
 - `make signoff` from a clean checkout has not been run; both levels were
