@@ -321,9 +321,10 @@ did not change, so their checks were not repeated.
 Fourth pass
 -----------
 
-The top's timing ECO changed its routed netlist again (run C of the
-*Fourth pass* run record), so both checks on the final netlists ran on the
-netlists that its 05:46 sign-off run judged, with the engine unchanged:
+The top's timing ECO changed its routed netlist again, so both checks on
+the final netlists ran on the netlists that its sign-off runs of 05:46
+and 07:16 judged (runs C and E of the *Fourth pass* run record), with the
+engine unchanged. Run E's:
 
 .. code-block:: text
 

@@ -6,7 +6,8 @@ recovery (-0.004 ns on ``rst_n``), slew on 4 pins and capacitance on one,
 with flat timing at -0.71 ns and the clock skew over both levels at
 0.80 ns. This pass changes only the timing ECO on the routed top
 (``flow/common/eco.tcl``, the eco stage of ``flow/stage.sh`` and the top's
-ECO settings). Every run below starts from the third pass's routed top,
+ECO settings), and its last run gave SIGNOFF PASS at the top (run E,
+07:16). Every run below starts from the third pass's routed top,
 before its ECO, and uses the signed-off engine. Figures marked *flow* are
 the ECO's own reading of the slow corner's scaled extraction, the others
 come from ``signoff run`` or the project's own checks. The runs were made
@@ -132,33 +133,45 @@ Runs
 
 .. list-table::
    :header-rows: 1
-   :widths: 31 23 23 23
+   :widths: 24 19 19 19 19
 
    * - top, slow corner unless named
      - A: three rounds
      - B: four rounds, clock window
      - C: B and memory output buffers
+     - E: C and a buffer at the rst_n pin
    * - sign-off run
      - 04:19, whole
      - 05:04, whole
      - 05:46, whole, ``--record``
+     - 07:16, whole, ``--record``
+   * - verdict
+     - FAIL (electrical, stale row)
+     - FAIL (electrical, stale row)
+     - OPEN (slack)
+     - PASS, 30 checks
    * - setup slack
      - +0.032 ns
      - +0.032 ns
      - met
+     - +0.117 ns
    * - recovery
      - met
      - met
      - -0.010 ns on ``rst_n``
+     - met
    * - hold slack, fast corner
      - +0.050 ns
      - +0.050 ns
      - +0.050 ns
+     - +0.048 ns
    * - slew and capacitance
      - 1 pin over (65.09 fF)
      - 1 pin over (65.07 fF)
      - none
+     - none
    * - DRC and LVS
+     - clean
      - clean
      - clean
      - clean
@@ -166,18 +179,22 @@ Runs
      - -0.144 ns, 5 endpoints
      - -0.148 ns, 9 endpoints
      - -0.181 ns, 5 endpoints
+     - -0.069 ns, 5 endpoints
    * - clock skew over both levels
      - 0.785 ns
      - 0.601 ns
+     - 0.602 ns
      - 0.602 ns
    * - clock insertion
      - 4.769 ns
      - 4.793 ns
      - 4.810 ns
+     - 4.804 ns
    * - cell area, placed cells
      - 566,579 um2, 25,852
      - 567,428 um2, 25,893
      - 567,758 um2, 25,915
+     - 567,602 um2, 25,900
 
 Run A had the extraction read first, the driver sizing and a last round
 that only resizes, with three rounds in all. Its third round was started
@@ -226,11 +243,47 @@ buffer and its antenna diode to the pin in the first round. Detailed
 routing then left one antenna violation that five rounds of repair did
 not clear, and the ECO stopped (``FLW-0943``, 06:13).
 
-The project's own checks on run C's final results pass, apart from flat
+Run E leaves the buffer where it is and puts a ``sg13g2_buf_16`` at the
+pin instead, for any input port whose only load is a buffer over 200 um
+away on a path below the setup margin
+(``ACE_ECO_PORT_BUFFER_DISTANCE``). In the first round that was ``rst_n``
+alone, and the antenna repair of that round converged in three passes
+(14, 4 and no diodes):
+
+.. code-block:: text
+
+   [INFO FLW-0955] Buffered rst_n beside its pin, 1050 um from its load (slack 0.018 ns)
+
+The fourth round started at +0.08 ns of setup and -0.01 ns of hold
+(*flow*), and its hold buffers cleared the latter. The whole run with
+``--record`` gave:
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed, 125 s
+   PASS  slack        39 of 39 items passed, 126 s
+   PASS  clocks       16 of 16 items passed, 183 s
+   PASS  lvs          11 of 11 items passed, 768 s
+   PASS  drc          3 of 3 items passed, 795 s
+   figures: ... cell_area_um2=5.676e+05 wire_length_um=2.9128e+06 power_mw=165.37 period_ns=8.695 setup_slack_ns=0.11721 hold_slack_ns=0.0483 ...
+   SIGNOFF PASS ace_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+The worst setup path is now the accumulator's ``low_sum[30]`` at
++0.117 ns, the port register skew is 0.432 ns against 0.5, the clock-pin
+slew 101 ps, the IR drop 0.09%, and the power on the workload 165.4 mW.
+
+In runs C and E the third round's first reading was far below the
+second round's last one (-1.55 and -1.48 ns, *flow*; run B read -0.45 ns
+there), and it was back at -0.56 and -0.52 ns when the timing repair of
+that round started, so one of the steps ahead of that repair (clock
+window, repair_design, driver sizing) cleared it. Which path it was was
+not traced.
+
+The project's own checks on run E's final results pass, apart from flat
 timing: scan shift through all twelve chains, the four-state reset
 simulation at both levels, TopMetal2 spacing, the floorplan checks (the
 top's own area at 54.6%) and the clock tree. Both port checks pass on its
-final netlists:
+final netlists, as they did on run C's:
 
 .. code-block:: text
 
@@ -244,33 +297,33 @@ All twelve runs gave identical result streams.
 Flat timing
 -----------
 
-Flat timing still misses in every run, on the same few paths. In run C:
+Flat timing still misses in every run, on the same few paths. In run E:
 
 .. code-block:: text
 
-   -0.181 rst_n -> u_core_reset.stage_2$_DFF_PN0_ (recovery)
-   -0.064 u_accumulator.operand_sum[1]$_SDFF_PP0_ -> u_accumulator.low_sum[30]$_DFF_P_
-   -0.011 u_accumulator.operand_sum[1]$_SDFF_PP0_ -> u_accumulator.low_sum[29]$_DFF_P_
+   -0.069 u_accumulator.operand_sum[1]$_SDFF_PP0_ -> u_accumulator.low_sum[30]$_DFF_P_
+   -0.052 rst_n -> u_core_reset.stage_2$_DFF_PN0_ (recovery)
+   -0.034 u_accumulator.operand_square[0]$_DFF_P_ -> u_accumulator.low_square[32]$_DFF_P_
 
 The port path differs from sign-off's because the flat session's
 ``at_mean_arrival`` picks its reference among all 27,136 registers of both
 levels (a ``u_engine_3`` flop at 4.48 ns in run B), where sign-off picks
-among the top's own (a ``u_store`` flop). The accumulator's paths read
-+0.122 ns (``low_sum[30]``) at sign-off and -0.064 ns flat. That
-difference is the cell library: flat timing reads the kit's Liberty in
+among the top's own (a ``u_store`` flop). The accumulator's paths differ
+because of the cell library: flat timing reads the kit's Liberty in
 ``$PDK_ROOT`` (revision 0.1.4), while the flow and sign-off read the copy
-that ships with the flow scripts (revision 0.1.3). A flat session of run C
-on the flow's copy, made by hand with the make variable for the slow
-corner's libraries set to it, gave:
+that ships with the flow scripts (revision 0.1.3). Flat sessions on the
+flow's copy, made by hand with the make variable for the slow corner's
+libraries set to it, gave:
 
 .. code-block:: text
 
-   -0.140 rst_n -> u_core_reset.stage_2$_DFF_PN0_ (recovery)
-   +0.122 u_accumulator.operand_sum[1]$_SDFF_PP0_ -> u_accumulator.low_sum[30]$_DFF_P_
+   run C  -0.140 rst_n -> u_core_reset.stage_2$_DFF_PN0_ (recovery)
+   run C  +0.122 u_accumulator.operand_sum[1]$_SDFF_PP0_ -> u_accumulator.low_sum[30]$_DFF_P_
+   run E  -0.001 rst_n -> u_core_reset.stage_2$_DFF_PN0_ (recovery), the only miss
 
-which is sign-off's figure for the accumulator's path. The flat check
-keeps the kit's library, and its miss stands. Hold passes flat at every
-corner (+0.043 ns slow, +0.014 ns fast), and so does shift mode.
+The accumulator's path then reads sign-off's figure. The flat check keeps
+the kit's library, and its miss stands. Hold passes flat at every corner
+(+0.045 ns slow, +0.010 ns fast in run E), and so does shift mode.
 
 Not checked
 -----------

@@ -47,3 +47,4 @@ route-4,ace_top,signoff,0.032,,0.050,0,0,566579,25852,04:19; run A: three ECO ro
 route-4,ace_top,signoff,0.032,,0.050,0,0,567428,25893,05:04; run B: four rounds with the clock window; whole run without --record; capacitance on u_sumsq A_DOUT[6] 65.07 fF; flat -0.148 ns; clock skew 0.601 ns (pass)
 route-4,ace_top,signoff,-0.010,-0.017,0.050,0,0,567758,25915,05:46; run C: run B and memory output buffers; whole run with --record: SIGNOFF OPEN; 29 checks pass; recovery -0.010 ns on rst_n; flat -0.181 ns; clock skew 0.602 ns (pass); port checks pass
 route-4,ace_top,eco,,,,,,,,06:13; run D (input buffer moved to the rst_n pin) stopped in round 1 with FLW-0943: one antenna violation left after 5 rounds of repair
+route-4,ace_top,signoff,0.117,0,0.048,0,0,567602,25900,07:16; run E: run C and a sg13g2_buf_16 at the rst_n pin; whole run with --record: SIGNOFF PASS (30 checks); flat -0.069 ns with the kit's cell library (-0.001 ns on rst_n with the flow's copy); clock skew 0.602 ns (pass); own checks and port checks pass apart from flat timing
