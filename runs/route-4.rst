@@ -89,7 +89,7 @@ driver.
 A first version adjusted the clock in the first round only. A buffer in
 front of an engine pin takes that pin's load off the net above it, so
 other branches came out earlier at the next extraction, ``u_sum``'s clock
-pin by 0.1 ns to 4.004 ns, which would have left 0.75 ns. Each round that
+pin by 0.1 ns to 4.004 ns, which would have left 0.75 ns (*flow*). Each round that
 adds cells now corrects the one before, the SRAM clock pins are included,
 and the ECO runs four rounds, the last of them resizing only. In the run
 with the memory output buffers:
@@ -123,10 +123,13 @@ Engine
 ------
 
 The engine runs the same script with none of the new settings. Its final,
-ECO and view stages were run again with the new scripts (03:47 to 04:00):
-the routed database, DEF, netlist, the three timing views and the
-abstract came out byte-identical to those of the signed-off engine (22:28
-run), so its sign-off stands.
+ECO and view stages were run again with the scripts as they stood at 03:47,
+with the extraction order, driver sizing and clock window in them (03:47
+to 04:00): the routed database, DEF, netlist, the three timing views and
+the abstract came out byte-identical to those of the signed-off engine
+(22:28 run), so its sign-off stands. The memory output and input port
+steps came later. They are off for the engine as well, since their
+settings are unset, but the engine was not run again with them.
 
 Runs
 ----
@@ -146,8 +149,8 @@ Runs
      - 05:46, whole, ``--record``
      - 07:16, whole, ``--record``
    * - verdict
-     - FAIL (electrical, stale row)
-     - FAIL (electrical, stale row)
+     - FAIL (stale row, record), electrical open
+     - FAIL (stale row, record), electrical open
      - OPEN (slack)
      - PASS, 30 checks
    * - setup slack
@@ -201,8 +204,9 @@ that only resizes, with three rounds in all. Its third round was started
 again by hand with the stage's own commands for that round, after a stop
 meant for another run ended both (04:08). It passed every sign-off check
 but one: ``u_sumsq.u_macro/A_DOUT[6]`` drove 65.09 fF against the memory
-pin's 64 fF, on a net that no round had touched, and the slack check
-failed only on its pending row, whose misses were gone.
+pin's 64 fF, on a net whose one load no round had resized. The slack
+check failed only on its pending row, whose misses were gone, and the
+record check because the run was made without ``--record``.
 
 .. code-block:: text
 
