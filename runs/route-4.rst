@@ -89,10 +89,10 @@ driver.
 A first version adjusted the clock in the first round only. A buffer in
 front of an engine pin takes that pin's load off the net above it, so
 other branches came out earlier at the next extraction, ``u_sum``'s clock
-pin by 0.1 ns to 4.004 ns, which would have left 0.75 ns (*flow*). Each round that
-adds cells now corrects the one before, the SRAM clock pins are included,
-and the ECO runs four rounds, the last of them resizing only. In the run
-with the memory output buffers:
+pin by 0.1 ns to 4.004 ns, which would have left 0.75 ns (*flow*). Each
+round that adds cells now corrects the one before, the SRAM clock pins
+are included, and the ECO runs four rounds, the last of them resizing
+only. In the run with the memory output buffers:
 
 .. list-table::
    :header-rows: 1
