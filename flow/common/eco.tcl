@@ -439,11 +439,13 @@ proc size_drivers {block_input_slew} {
     utl::info FLW 949 "Driver sizing resized $resized cells, $left pins over their limit remain"
 }
 
-# A memory's output cannot be resized. One that breaks its capacitance or
+# A macro's output cannot be resized. One that breaks its capacitance or
 # slew limit, or in a round that adds cells is within 10% of its
 # capacitance limit, gets a buffer beside its pin, since wires that later
 # rounds route beside its net can push it over (u_sumsq A_DOUT[6] read
 # 65.09 fF against 64 at sign-off after a round that only resized cells).
+# The engines' outputs are macro outputs too, but so far only the sum
+# memories' have qualified.
 proc buffer_macro_outputs {fraction} {
     sta::redirect_string_begin
     report_check_types -max_capacitance -corner slow -max_count 2000
