@@ -25,7 +25,7 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "instance": "dut.u_engine_0",
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=reset_core", "+test=geometry_edge"]
   },
   "spec": "doc/interface.rst",
   "model": "model/ace_model.py",

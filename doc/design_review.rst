@@ -119,7 +119,9 @@ that covers it.
        last bank read takes them from that port's captured copy and claims
        no bank.
      - Gather model sweep of lists of 24 equal radii from 0.25 to 60 px;
-       bench run ``geometry_center``.
+       bench run ``geometry_center``, and the engine's bench run
+       ``geometry_edge``, which checks reuse after idle cycles and after
+       points outside the frame.
    * - S3
      - Frames 0 to 9 in bin 2, a dump of bin 2, then frame 10 in bin 2.
        The merger pops frame 10 before the dump's acknowledge, adds its

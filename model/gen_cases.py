@@ -30,7 +30,7 @@ IMAGE_SEED = 20240611
 RANDOM_SEED = 7321
 
 TESTS = ["workload", "geometry_worst", "geometry_center", "config", "stalls", "dumps",
-         "core_reset_words", "reset_core", "reset_readout", "reset_min", "random"]
+         "core_reset_words", "reset_core", "reset_readout", "reset_min", "random", "geometry_edge"]
 
 # Worst geometry of the gather sweep (python3 model/gather_model.py --sweep)
 WORST_GEOMETRY = dict(center=(64.0, 64.0), radii=[48.5] * RINGS)
@@ -153,6 +153,31 @@ def case_geometry_center():
     commands += [frame_command(i) for i in (0, 12, 1, 14)]
     commands += packet(geometry_writes((68.0, 64.0), radii=[0.9] * RINGS))
     commands += [frame_command(i) for i in (2, 12, 3, 15)]
+    return commands + [end_command()]
+
+
+# Port B starts every ring at (3.0, 0.5), in word column 0 of row 0, and its
+# first point of a frame follows the idle cycles at the start of the gather.
+CORNER_GEOMETRY = geometry_writes((64.0, 0.5), radii=[61.0] * RINGS)
+
+# The swapped transform puts the leftmost point of each ring at angle 96, on
+# port B. It lies 1/64 px left of the frame, between two points of word
+# column 0 in rows 1 and 0, so port B reads row 1, skips one point and then
+# needs row 0.
+EDGE_RADIUS = 17.0
+EDGE_GEOMETRY = geometry_writes((EDGE_RADIUS - 4 / 256, 248 / 256), transform=[0.0, 1.0, -1.0, 0.0],
+                                radii=[EDGE_RADIUS] * RINGS)
+
+
+def case_geometry_edge():
+    # Images 12 (noise) and 14 (ramp) alternate on each engine, so that words
+    # kept from its previous frame differ from the ones it must read.
+    noise, ramp = 12, 14
+    commands = packet(CORNER_GEOMETRY + [(ADDR_BIN, 0)])
+    commands += [frame_command(i) for i in (noise, ramp, noise, ramp, ramp, noise, ramp, noise)]
+    commands += packet(EDGE_GEOMETRY + [(ADDR_BIN, 1)])
+    commands += [frame_command(i) for i in (noise, ramp, 0, 15)]
+    commands += packet([(ADDR_DUMP, 0), (ADDR_DUMP, 1)])
     return commands + [end_command()]
 
 
