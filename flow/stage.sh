@@ -30,6 +30,10 @@ stage_settings() {
     objects=$(orfs_value OBJECTS_DIR)
     "${orfs[@]}" -s vars > /dev/null
     skip=$(python3 "$FLOW_HOME/scripts/non_stage_variables.py" "$1" | paste -sd '|')
+    # The RESULTS_ lists name the files already in the results folder, so
+    # they grow as the flow runs. Kept, they made a second make on a clean
+    # checkout run every stage again from synthesis.
+    skip="$skip|RESULTS_(DEF|GDS|OAS|V)"
     # The flow does not know the hooks' own variables, so each is kept only
     # for the stages whose hooks read it
     case $1 in
