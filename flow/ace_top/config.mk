@@ -131,10 +131,12 @@ export SKIP_REPORT_METRICS = 1
 # 0.05 ns for hold. Nets that a round adds are timed without parasitics, so
 # each round repairs on the one before's extraction. After two rounds,
 # sign-off still read -0.57 ns through nets that the second round had
-# added, so the last round only resizes cells.
+# added, so the last round only resizes cells. On the build from a clean
+# checkout, the fourth round still found a fanout violation left by the
+# third, so four rounds add cells and a fifth resizes.
 export ACE_ECO = 1
-export ACE_ECO_ROUNDS = 4
-export ACE_ECO_BUFFER_ROUNDS = 3
+export ACE_ECO_ROUNDS = 5
+export ACE_ECO_BUFFER_ROUNDS = 4
 export ACE_ECO_SETUP_MARGIN = 0.2
 export ACE_ECO_HOLD_MARGIN = 0.05
 export ACE_ECO_CLOCK_SLEW = 0.15

@@ -350,8 +350,13 @@ foreach pin [all_registers -clock_pins] {
 utl::info FLW 942 "Buffered $slow_pins register clock pins over $::env(ACE_ECO_CLOCK_SLEW) ns of slew"
 
 # Slew and capacitance first, since repair after global routing is left
-# out at the top
-repair_design -cap_margin $::env(CAP_MARGIN) -slew_margin 10
+# out at the top. The rounds that only resize leave it out too, because it
+# still buffers nets without parasitics: in the last round of the build
+# from a clean checkout it split a fanout net behind a sg13g2_buf_1 that
+# no round extracted, and sign-off read -0.73 ns through it.
+if {$round <= $buffer_rounds} {
+    repair_design -cap_margin $::env(CAP_MARGIN) -slew_margin 10
+}
 
 # DRIVER SIZING
 # repair_design buffers no net whose parasitics come from the extraction
