@@ -133,9 +133,13 @@ export SKIP_REPORT_METRICS = 1
 # sign-off still read -0.57 ns through nets that the second round had
 # added, so the last round only resizes cells. On the build from a clean
 # checkout, the fourth round still found a fanout violation left by the
-# third, so four rounds add cells and a fifth resizes.
+# third, so four rounds add cells and two more resize. A resized cell is
+# legalized and its nets are routed again, so the sixth round sizes on the
+# fifth's extraction. In the fifth round a buffer resized to sg13g2_buf_4
+# moved and its net grew from 165 to 205 fF, and sign-off read -0.019 ns
+# through it.
 export ACE_ECO = 1
-export ACE_ECO_ROUNDS = 5
+export ACE_ECO_ROUNDS = 6
 export ACE_ECO_BUFFER_ROUNDS = 4
 export ACE_ECO_SETUP_MARGIN = 0.2
 export ACE_ECO_HOLD_MARGIN = 0.05
