@@ -48,3 +48,11 @@ route-4,ace_top,signoff,0.032,,0.050,0,0,567428,25893,05:04; run B: four rounds 
 route-4,ace_top,signoff,-0.010,-0.017,0.050,0,0,567758,25915,05:46; run C: run B and memory output buffers; whole run with --record: SIGNOFF OPEN; 29 checks pass; recovery -0.010 ns on rst_n; flat -0.181 ns; clock skew 0.602 ns (pass); port checks pass
 route-4,ace_top,eco,,,,,,,,06:13; run D (input buffer moved to the rst_n pin) stopped in round 1 with FLW-0943: one antenna violation left after 5 rounds of repair
 route-4,ace_top,signoff,0.117,0,0.048,0,0,567602,25900,07:16; run E: run C and a sg13g2_buf_16 at the rst_n pin; whole run with --record: SIGNOFF PASS (30 checks); flat -0.069 ns with the kit's cell library (-0.001 ns on rst_n with the flow's copy); clock skew 0.602 ns (pass); own checks and port checks pass apart from flat timing
+clean-1,ace_engine,route,,,,0,0,,,08:24 to 09:01; make top on a clean checkout of 8fda3c0: engine from synthesis to views in 37 minutes; netlist; DEF; views and abstract byte-identical to the signed-off engine; GDS geometry identical
+clean-1,ace_engine,signoff,0.320,0.000,0.088,0,0,812583,,10:53; whole run with --record: SIGNOFF PASS (28 checks); figures unchanged; 13:06 again with the engine bench's reset_core and geometry_edge runs: SIGNOFF PASS; mutants 27 of 30 and 16 of 20
+clean-1,ace_top,route,,,,0,0,,,09:02 to 12:05; detailed placement mirrored 8772 instances (8773 in the third pass) and the top became a new layout; no overflow; 2 h 51 min of detailed routing; 275 diodes in five rounds; 3 antenna violations left to the ECO
+clean-1,ace_top,eco,0.064,,0.05,,0,,,12:05 to 13:14; four rounds; the fourth round's repair_design inserted 2 fanout buffers timed without parasitics (flow reading +0.064 ns after its sizing)
+clean-1,ace_top,signoff,-0.729,-1.578,0.051,0,0,566844,25835,13:17; whole run with --record: SIGNOFF FAIL; 29 checks pass; setup -0.729 ns on 7 endpoints through fanout14883 (sg13g2_buf_1); flat -0.880 ns; clock skew 0.623 ns (pass); port checks pass
+clean-1,ace_top,eco,0.064,,,,0,,,13:23 to 13:41; run F: rounds 4 and 5 with the fixed ECO on the clean build's round-3 result; round 5 read -0.70 ns at its start and resized 15 cells
+clean-1,ace_top,signoff,-0.019,-0.019,,0,,,,13:41; run F: setup -0.019 ns on 1 endpoint; the resized fanout buffer's rerouted net grew from 165 to 205 fF
+clean-1,ace_top,eco,0.063,,,,0,,,13:46 to 13:51; run G: round 6 on run F's result; 2 cells resized; 5 nets rerouted

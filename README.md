@@ -11,44 +11,47 @@ out 64 bits wide on an asynchronous readout clock. Four hardened engine
 partitions (`ace_engine`, four 512 x 64 frame banks each) sit in a top
 (`ace_top`) with two 256 x 64 sum memories.
 
-![Routed top with its four engines](runs/route-4-ace_top.png)
+![Routed top with its four engines](runs/clean-1-ace_top.png)
 
 **Status: SIGNOFF PASS at both levels, not yet signed off as a whole.**
-`signoff run` gave SIGNOFF PASS on the engine (whole run of 22:28) and on
-the top with its four engines (whole run of 07:16, fourth pass, 30
-checks), and both port checks pass on the final netlists. Two of the
-project's own items stay open in `signoff/pending`: flat timing over both
-levels misses by 0.069 ns with the kit's cell library, and the placed cell
-count is far above the estimate. `make signoff` from a clean checkout has
-not been run. The runs are recorded in `runs/route-4.rst`, and the figures
-below name the run that gave them.
+`make top` on a clean checkout built both levels (`runs/clean-1.rst`). The
+engine came out identical to the signed-off one, and `signoff run` gave it
+SIGNOFF PASS (13:06). The top's first sign-off failed on setup (-0.729 ns)
+through a buffer that the ECO's last round had added without parasitics.
+With the ECO fixed, its last rounds were run again on that build's round-3
+result (run G), and `signoff run` gave the top with its four engines
+SIGNOFF PASS (13:51, 30 checks). Both port checks pass on the final
+netlists. Two of the project's own items stay open in `signoff/pending`:
+flat timing over both levels, and the placed cell count, which is far above
+the estimate. `make signoff` itself has not run as one command from a clean
+checkout. The figures below name the run that gave them.
 
 ## Targets
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 115 MHz (8.695 ns) | setup slack at the slow corner: engine +0.320 ns (22:28), top +0.117 ns (07:16) | runs/route-4.rst |
-| hold | no violation at the slow and fast corners | engine +0.088 ns, top +0.048 ns (fast corner, 22:28 and 07:16) | runs/route-4.rst |
-| readout clock | 62.5 MHz, asynchronous | readout tree 2.15 ns of insertion and 0.29 ns of skew at the slow corner (flat check on the 07:16 run); its paths meet setup and hold | runs/route-4.rst |
-| scan shift | 25 MHz | shift mode meets setup and hold at both levels (22:28, 07:16); flat shift setup +12.5 ns | runs/route-4.rst |
+| core clock | 115 MHz (8.695 ns) | setup slack at the slow corner: engine +0.320 ns (13:06), top +0.065 ns (run G, 13:51) | runs/clean-1.rst |
+| hold | no violation at the slow and fast corners | engine +0.088 ns, top +0.051 ns (fast corner, 13:06 and run G) | runs/clean-1.rst |
+| readout clock | 62.5 MHz, asynchronous | readout tree 2.23 ns of insertion and 0.35 ns of skew at the slow corner (flat check on run G); its paths meet setup and hold | runs/clean-1.rst |
+| scan shift | 25 MHz | shift mode meets setup and hold at both levels (13:06, run G); flat shift setup +12.3 ns | runs/clean-1.rst |
 | setup / hold uncertainty | 0.26 ns / 50 ps | in the SDC of both levels, judged by sign-off's sdc check | constraints/ |
-| port budgets | frame 3.9 ns, readout 6.4 ns, scan 40% of the shift period | in the SDC of both levels; the sdc and constrained checks pass at both levels; port register skew at the top 0.432 ns against 0.5 (07:16) | runs/route-4.rst |
-| clock insertion delay | at most 5.1 ns over both levels | 4.80 ns at the slow corner and 2.17 ns at the fast corner (flat check on the 07:16 run) | runs/route-4.rst |
-| clock skew | at most 0.7 ns over both levels | 0.602 ns at the slow corner and 0.320 ns at the fast corner (flat check on the 07:16 run) | runs/route-4.rst |
-| partition utilization | 53% | engine 54.5%, top's own area 54.6% (own check, 53% with 3 points allowed) | runs/route-4.rst |
+| port budgets | frame 3.9 ns, readout 6.4 ns, scan 40% of the shift period | in the SDC of both levels; the sdc and constrained checks pass at both levels; port register skew at the top 0.414 ns against 0.5 (run G) | runs/clean-1.rst |
+| clock insertion delay | at most 5.1 ns over both levels | 4.86 ns at the slow corner and 2.21 ns at the fast corner (flat check on run G) | runs/clean-1.rst |
+| clock skew | at most 0.7 ns over both levels | 0.602 ns at the slow corner and 0.311 ns at the fast corner (flat check on run G) | runs/clean-1.rst |
+| partition utilization | 53% | engine 54.5%, top's own area 54.6% (own check on run G, 53% with 3 points allowed) | runs/clean-1.rst |
 | channels between partitions | at most 50 um | 49.1 um (west and east middle channels) | scripts/check_floorplan.tcl |
-| static IR drop | engine 2.0%, top 1.0% (3% per rail) | engine 0.06% (22:28), top 0.09% (07:16) | runs/route-4.rst |
-| routing layers | engine Metal1 to Metal5, top to TopMetal1, no TopMetal2 | as specified; no TopMetal2 shape in either GDS | runs/route-4.rst |
-| DRC and LVS | no violation, no waiver | engine: DRC 0 with the main and extra rules, LVS clean (22:28); top: DRC 0 with the main rules (the extra rules are left out, as at a release of over 10,000 cells), LVS clean (07:16) | runs/route-4.rst |
+| static IR drop | engine 2.0%, top 1.0% (3% per rail) | engine 0.06% (13:06), top 0.09% (run G) | runs/clean-1.rst |
+| routing layers | engine Metal1 to Metal5, top to TopMetal1, no TopMetal2 | as specified; no TopMetal2 shape in either GDS (run G) | runs/clean-1.rst |
+| DRC and LVS | no violation, no waiver | engine: DRC 0 with the main and extra rules, LVS clean (13:06); top: DRC 0 with the main rules (the extra rules are left out, as at a release of over 10,000 cells), LVS clean (run G) | runs/clean-1.rst |
 | throughput | one frame per 1,024 cycles | 1,024 cycles per frame (bench `workload`) | bench |
 | gather rate | at least 1.1 samples per cycle | 1.70 at the port (bench `workload`); model worst case 1.32 | runs/gather-model.rst |
 | coordinate to sample latency | at most 9 cycles | 7 cycles (engine RTL) | |
-| cells | about 17,000 per engine, 11,000 top, 79,000 placed | 51,006 per engine and 25,900 in the top, 229,924 in all (miss against the estimate) | runs/route-4.rst |
+| cells | about 17,000 per engine, 11,000 top, 79,000 placed | 51,006 per engine and 25,837 in the top, 229,861 in all (miss against the estimate) | runs/clean-1.rst |
 | outline | about 3:2 | top 4,230.72 x 2,816.10 um (1.50:1), engine 1,924.32 x 1,360.80 um | runs/route-1.rst |
-| coverage | 90% of lines and branches | 99.3% of lines and 98.9% of branches over both levels (07:16) | runs/route-4.rst (sign-off) |
-| mutants | 26 of 30 and 14 of 20 | 26 of 30 and 18 of 20 at the top (07:16), 26 of 30 and 14 of 20 at the engine (22:28) | runs/route-4.rst (sign-off) |
-| port check: remap table | every memory and clock gate mapped | REMAP PASS on the synthesized and on the routed netlists (fourth pass) | runs/route-4.rst |
-| port check: result streams | sky130 and IHP bit-identical | identical on all 12 runs, on the synthesized and on the routed netlists (fourth pass) | runs/route-4.rst |
+| coverage | 90% of lines and branches | 99.3% of lines and 98.9% of branches over both levels (run G) | runs/clean-1.rst (sign-off) |
+| mutants | 26 of 30 and 14 of 20 | 26 of 30 and 18 of 20 at the top (run G), 27 of 30 and 16 of 20 at the engine (13:06) | runs/clean-1.rst (sign-off) |
+| port check: remap table | every memory and clock gate mapped | REMAP PASS on the synthesized and on the routed netlists (run G) | runs/clean-1.rst |
+| port check: result streams | sky130 and IHP bit-identical | identical on all 12 runs, on the synthesized and on the routed netlists (run G) | runs/clean-1.rst |
 
 ## Closed and open
 
@@ -64,41 +67,52 @@ Closed:
   change was made in the third pass: the result FIFO's space flag comes
   from a flop, because the top's sign-off setup report of 19:03 missed by
   0.95 ns through it (`runs/route-3.rst`).
-- The engine, rebuilt in the third pass with its timing ECO on the
-  extraction scaled to each corner: SIGNOFF PASS in its whole run of 22:28
-  (DRC with the kit's extra rules, LVS, timing in both modes at three
-  corners, IR drop, power, gate-level runs and equivalence).
-- The top's timing ECO (`flow/common/eco.tcl`) in four rounds on each
+- Both levels built by `make top` from a clean checkout, in 4 h 50 min.
+  The engine came out identical to the signed-off engine of the third
+  pass (`runs/clean-1.rst`).
+- The engine with its timing ECO on the extraction scaled to each corner:
+  SIGNOFF PASS in its whole runs of 22:28 and, from the clean build, 10:53
+  and 13:06 (DRC with the kit's extra rules, LVS, timing in both modes at
+  three corners, IR drop, power, gate-level runs and equivalence). The
+  engine's bench now also runs `reset_core` and `geometry_edge`.
+- The top's timing ECO (`flow/common/eco.tcl`) in six rounds on each
   round's extraction: port budgets referred as at sign-off, drivers and
   memory outputs over their limits resized or buffered, a buffer at a
-  far input port's pin, a last round that only resizes, and the clock
-  tree balanced again over both levels.
-- The top with its four engines: SIGNOFF PASS in its whole run of 07:16
-  (setup, hold, slew, capacitance, clocks with port register skew and
+  far input port's pin, the clock tree balanced again over both levels,
+  and two last rounds that only resize.
+- The top with its four engines: SIGNOFF PASS in run G (13:51, 30 checks:
+  setup, hold, slew, capacitance, clocks with port register skew and
   clock-pin slew, crossings, constraints, DRC with the main rules, LVS,
-  levels, IR drop, power, equivalence and gate-level runs).
-- Clock insertion and skew over both levels: 4.80 ns and 0.602 ns at the
-  slow corner, against 5.1 and 0.7.
-- The project's own checks on the fourth pass's final results: scan shift
-  through all twelve chains, the four-state reset simulation at both
-  levels, TopMetal2 spacing, the floorplan checks of both levels (54.5%
-  and 54.6%) and the clock tree, each also seen to fail on bad inputs.
+  levels, IR drop, power, equivalence and gate-level runs), as before in
+  run E of the fourth pass (07:16).
+- Clock insertion and skew over both levels: 4.86 ns and 0.602 ns at the
+  slow corner, against 5.1 and 0.7 (run G).
+- The project's own checks on run G's final results: scan shift through
+  all twelve chains, the four-state reset simulation at both levels,
+  TopMetal2 spacing, the floorplan checks of both levels (54.5% and
+  54.6%) and the clock tree, each also seen to fail on bad inputs.
 - Both port checks on the synthesized and on the routed netlists.
 
-Open, each with its figure in `signoff/pending`:
+Open, each with its figure in `signoff/pending` where it has one:
 
-- Flat timing over both levels: -0.069 ns setup on 5 endpoints at the slow
-  corner, on the accumulator's sums and on `rst_n` (against a reference
-  register picked among both levels' registers); hold and shift pass.
-  Flat timing reads the kit's cell library (revision 0.1.4), while the
-  flow and sign-off read the flow scripts' copy (revision 0.1.3), on which
-  only `rst_n` misses, by 0.001 ns. Which of the two the design is signed
-  off with is not settled.
-- 229,924 placed cells against the estimate of 79,000, set by the IHP
+- Flat timing over both levels (run G): -0.128 ns setup on 7 endpoints at
+  the slow corner, on `rst_n` recovery (against a reference register
+  picked among both levels' registers) and on accumulator and merger
+  paths by up to 0.026 ns. Hold and shift pass. Flat timing reads the
+  kit's cell library (revision 0.1.4), while the flow and sign-off read
+  the flow scripts' copy (revision 0.1.3). Which of the two the design is
+  signed off with is not settled.
+- 229,861 placed cells against the estimate of 79,000, set by the IHP
   multipliers of the DFT lanes.
-- `make signoff` from a clean checkout has not been run; both levels were
-  built stage by stage, and the fourth pass's top from the third pass's
-  routed database.
+- Run G's last two ECO rounds were run by hand, with the stage's own
+  commands, on the clean build's round-3 result. `make signoff` has not
+  run as one command from a clean checkout, and a rebuild of the top can
+  differ from this one from detailed placement on (`runs/clean-1.rst`).
+- Mutant survivors: 7 at the engine and 6 at the top. Each was studied and
+  none is answered with a test yet (`runs/clean-1.rst`).
+- In a study of the bench, the workload run failed with
+  `+verilator+rand+reset+2` and seeds 6, 7 or 8 (an output high during
+  reset from a random start). The cause was not traced.
 
 ## Use
 
