@@ -31,8 +31,9 @@ third pass:
 
 ``signoff run signoff/ace_engine.toml -j 8 --record`` gave SIGNOFF PASS
 twice, at 10:53 on the old bench (28 checks, 1 h 51 min) and at 13:06 on
-the bench of bdfa371 (2 h 12 min). The figures of runs/signoff.csv did not change
-(setup +0.320 ns, hold +0.088 ns, power 37.17 mW).
+the bench of bdfa371 (2 h 12 min). The engine's figures in
+runs/signoff.csv did not change (setup +0.320 ns, hold +0.088 ns, power
+37.17 mW).
 
 The engine's bench had run only the workload, so several engine mutants
 were judged by that run alone. With ``reset_core`` and the new
@@ -118,7 +119,7 @@ folder.
 
 - Run F (3f31fe1, rounds 4 and 5). Round 4 now adds cells and inserted the
   same two fanout buffers. Round 5 read -0.70 ns at its start (flow
-  reading), the figure that sign-off had seen, and resized 15 cells to
+  reading), close to sign-off's -0.729 ns, and resized 15 cells to
   +0.064 ns. Sign-off (13:41) read -0.019 ns on the same path, because
   ``fanout14883``, resized to ``sg13g2_buf_4``, was legalized and its net
   rerouted from 165 to 205 fF after the round had timed it.
@@ -226,7 +227,8 @@ On the clean build before the fix:
    TM2 SPACING PASS (both levels, no TopMetal2 shape drawn)
    OWN CHECKS FAIL: flat-timing
 
-Flat timing misses through the same fanout buffer. ``make reference
+The worst flat paths (-0.880 ns) run through the same fanout buffer.
+``make reference
 port-remap port-compare`` (09:24) and ``make port-remap-final
 port-compare-final`` (13:25) gave REMAP PASS and STREAMS IDENTICAL on the
 synthesized and on the final netlists, 12 of 12 runs.
@@ -235,6 +237,15 @@ Found on the way
 ----------------
 
 - ``make reference`` failed on a clean checkout (fixed in c95f989).
+- A second make in the clean clone (``make views``, 13:14) started the
+  engine's synthesis again. ORFS's ``RESULTS_DEF``, ``RESULTS_GDS``,
+  ``RESULTS_OAS`` and ``RESULTS_V`` list the files already in the results
+  folder, and they were part of every stage's key, so the keys of the
+  first build no longer matched. The run was stopped in the engine's
+  floorplan stage, before any stage that the hand-off folders come from.
+  Since 1499ca5 the keys leave these variables out, and a second
+  evaluation of the engine's synthesis kept its result after new result
+  files had appeared. Every stage's key changes once with this fix.
 - The stage keys hold absolute paths, so a checkout in another directory
   rebuilds every stage. The results do not depend on the path, as the
   engine shows.
@@ -250,6 +261,8 @@ Not checked
 
 - The kit's extra DRC rules were not run on the top, as in earlier passes.
 - ``make signoff`` itself was not run as one command. Its steps were run
-  one by one in the clean clone: ``make top``, ``make views``, the two
-  ``signoff run`` commands it uses (with ``--record``) and
-  ``make own-checks``.
+  one by one in the clean clone: ``make top``, the two ``signoff run``
+  commands it uses (with ``--record``) and ``make own-checks``. Its
+  ``make views`` step was stopped, as described above.
+- A full rebuild with the fixed stage keys and the six-round ECO was not
+  run.

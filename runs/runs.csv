@@ -54,5 +54,6 @@ clean-1,ace_top,route,,,,0,0,,,09:02 to 12:05; detailed placement mirrored 8772 
 clean-1,ace_top,eco,0.064,,0.05,,0,,,12:05 to 13:14; four rounds; the fourth round's repair_design inserted 2 fanout buffers timed without parasitics (flow reading +0.064 ns after its sizing)
 clean-1,ace_top,signoff,-0.729,-1.578,0.051,0,0,566844,25835,13:17; whole run with --record: SIGNOFF FAIL; 29 checks pass; setup -0.729 ns on 7 endpoints through fanout14883 (sg13g2_buf_1); flat -0.880 ns; clock skew 0.623 ns (pass); port checks pass
 clean-1,ace_top,eco,0.064,,,,0,,,13:23 to 13:41; run F: rounds 4 and 5 with the fixed ECO on the clean build's round-3 result; round 5 read -0.70 ns at its start and resized 15 cells
-clean-1,ace_top,signoff,-0.019,-0.019,,0,,,,13:41; run F: setup -0.019 ns on 1 endpoint; the resized fanout buffer's rerouted net grew from 165 to 205 fF
+clean-1,ace_top,signoff,-0.019,-0.019,0.051,0,0,,25837,13:41; run F: SIGNOFF FAIL (slack; levels for want of the engine report in its copied build folder); setup -0.019 ns on 1 endpoint; the resized fanout buffer's rerouted net grew from 165 to 205 fF
 clean-1,ace_top,eco,0.063,,,,0,,,13:46 to 13:51; run G: round 6 on run F's result; 2 cells resized; 5 nets rerouted
+clean-1,ace_top,signoff,0.065,0,0.051,0,0,566942,25837,13:51; run G: whole run with --record: SIGNOFF PASS (30 checks); flat -0.128 ns with the kit's cell library; clock skew 0.602 ns (pass); own checks and port checks pass apart from flat timing
