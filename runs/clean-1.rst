@@ -137,10 +137,11 @@ SIGNOFF PASS with 30 checks:
 
 Run F's sign-off also failed the levels check ("no run of its own has
 judged this GDS"), because its copy of the build folder held no engine
-sign-off report when the run started. Its flat
-timing is not recorded, for the same reason (``FLAT ERROR: cannot read
-build/signoff/ace_engine/layout/final.v``). Run G's copy was given the
-engine's report of 13:06 before its sign-off started.
+sign-off report when the run started. Its first flat timing run failed
+for the same reason (``FLAT ERROR: cannot read
+build/signoff/ace_engine/layout/final.v``). Run again after the engine's
+report of 13:06 was copied in, it read -0.148 ns on 6 endpoints. Run G's
+copy was given that report before its sign-off started.
 
 .. list-table:: The top at the slow corner, sign-off figures
    :header-rows: 1
