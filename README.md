@@ -104,7 +104,7 @@ Open, each with its figure in `signoff/pending` where it has one:
   signed off with is not settled.
 - 229,861 placed cells against the estimate of 79,000, set by the IHP
   multipliers of the DFT lanes.
-- Run G's last two ECO rounds were run by hand, with the stage's own
+- Run G's ECO rounds 4 to 6 were run by hand, with the stage's own
   commands, on the clean build's round-3 result. `make signoff` has not
   run as one command from a clean checkout, and a rebuild of the top can
   differ from this one from detailed placement on (`runs/clean-1.rst`).
