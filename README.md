@@ -14,12 +14,13 @@ partitions (`ace_engine`, four 512 x 64 frame banks each) sit in a top
 ![Routed top with its four engines](runs/clean-1-ace_top.png)
 
 **Status: SIGNOFF PASS at both levels, not yet signed off as a whole.**
-`make top` on a clean checkout built both levels (`runs/clean-1.rst`). The
+`make top` on a clean checkout of commit 8fda3c0 built both levels
+(`runs/clean-1.rst`). The
 engine came out identical to the signed-off one, and `signoff run` gave it
 SIGNOFF PASS (13:06). The top's first sign-off failed on setup (-0.729 ns)
 through a buffer that the ECO's last round had added without parasitics.
-With the ECO fixed, its last rounds were run again on that build's round-3
-result (run G), and `signoff run` gave the top with its four engines
+With the ECO fixed (commit 92ed406), its last rounds were run again on
+that build's round-3 result (run G), and `signoff run` gave the top with its four engines
 SIGNOFF PASS (13:51, 30 checks). Both port checks pass on the final
 netlists. Two of the project's own items stay open in `signoff/pending`:
 flat timing over both levels, and the placed cell count, which is far above
