@@ -131,13 +131,11 @@ export SKIP_REPORT_METRICS = 1
 # 0.05 ns for hold. Nets that a round adds are timed without parasitics, so
 # each round repairs on the one before's extraction. After two rounds,
 # sign-off still read -0.57 ns through nets that the second round had
-# added, so the last round only resizes cells. On the build from a clean
-# checkout, the fourth round still found a fanout violation left by the
-# third, so four rounds add cells and two more resize. A resized cell is
-# legalized and its nets are routed again, so the sixth round sizes on the
-# fifth's extraction. In the fifth round a buffer resized to sg13g2_buf_4
-# moved and its net grew from 165 to 205 fF, and sign-off read -0.019 ns
-# through it.
+# added, so the last rounds only resize cells. Four rounds add cells,
+# because a fourth still found a fanout violation on the clean-checkout
+# build. Two rounds resize, because a resized cell is legalized and its
+# nets are routed again, which moved one net from 165 to 205 fF after the
+# fifth round had timed it.
 export ACE_ECO = 1
 export ACE_ECO_ROUNDS = 6
 export ACE_ECO_BUFFER_ROUNDS = 4
