@@ -127,11 +127,14 @@ views-from-final:
 # most of it the kit's extra DRC rules, runs while the top is built, and the
 # top's sign-off waits for it so that the two DRC runs never share the cores.
 # Runs take hours, outside CI.
+# SIGNOFF_FLAGS=--record writes both levels' figures to runs/signoff.csv
+SIGNOFF_FLAGS ?=
+
 signoff:
 	mkdir -p build/logs
 	@failed=""; \
 	$(MAKE) --no-print-directory engine || exit 1; \
-	signoff run signoff/ace_engine.toml -j 8 >build/logs/signoff_ace_engine.log 2>&1 & \
+	signoff run signoff/ace_engine.toml -j 8 $(SIGNOFF_FLAGS) >build/logs/signoff_ace_engine.log 2>&1 & \
 	engine_signoff=$$!; \
 	views=pass; \
 	$(MAKE) --no-print-directory views || { views=fail; failed="$$failed views"; }; \
@@ -139,7 +142,7 @@ signoff:
 	tail -n 1 build/logs/signoff_ace_engine.log; \
 	tail -n 1 build/logs/signoff_ace_engine.log | grep -q 'SIGNOFF PASS' || failed="$$failed ace_engine"; \
 	if [ $$views = pass ]; then \
-	    signoff run signoff/ace_top.toml -j 8 2>&1 | tee build/logs/signoff_ace_top.log; \
+	    signoff run signoff/ace_top.toml -j 8 $(SIGNOFF_FLAGS) 2>&1 | tee build/logs/signoff_ace_top.log; \
 	    tail -n 1 build/logs/signoff_ace_top.log | grep -q 'SIGNOFF PASS' || failed="$$failed ace_top"; \
 	    $(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
 	    $(MAKE) --no-print-directory port-remap-final || failed="$$failed port-remap-final"; \

@@ -90,7 +90,7 @@ case $stage in
         result=$work/views/$level/$level.lef ;;
     cts)
         inputs=("$results/3_place.odb" "$results/3_place.sdc" $(orfs_value SDC_FILE)
-                "$root/flow/common/post_cts.tcl" "${place_hooks[@]}")
+                "$root/flow/common/post_cts.tcl" "$root/flow/common/clock_pin_slew.tcl" "${place_hooks[@]}")
         result=$results/4_cts.odb ;;
     grt)
         inputs=("$results/4_cts.odb" "$results/4_cts.sdc" "${place_hooks[@]}")
@@ -103,7 +103,7 @@ case $stage in
         result=$results/6_final.gds ;;
     eco)
         inputs=("$results/6_final.odb" "$results/6_final.sdc" "$results/6_final.spef" $(orfs_value SDC_FILE)
-                "$root/flow/common/eco.tcl" "${place_hooks[@]}")
+                "$root/flow/common/eco.tcl" "$root/flow/common/clock_pin_slew.tcl" "${place_hooks[@]}")
         result=$eco_results/6_final.gds ;;
     views)
         inputs=("$final_results/6_final.odb" "$final_results/6_final.gds" "$final_results/6_final.spef"

@@ -272,42 +272,12 @@ if {$clock_window > 0} {
 }
 
 # CLOCK PIN SLEW
-# A flop that the tree builder hung straight on a long branch net saw a
-# clock slew of 159 ps at the typical corner, against 150. Each register
-# clock pin over ACE_ECO_CLOCK_SLEW at the slow corner gets a buffer of its
-# own beside it.
-set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
-set slow_pins 0
-set slew_nets {}
-set index 0
-foreach pin [all_registers -clock_pins] {
-    if {[get_property $pin slew_max] <= $::env(ACE_ECO_CLOCK_SLEW)} continue
-    # The database escapes the brackets of bus-bit flop names
-    set name [get_full_name [get_cells -of_objects $pin]]
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-        set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
-    }
-    if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
-    set iterm [$inst findITerm [get_property $pin lib_pin_name]]
-    set net [$iterm getNet]
-    # A later round finds the earlier rounds' buffers
-    while {[$block findInst clock_slew_buffer_$index] ne "NULL" || [$block findNet clock_slew_net_$index] ne "NULL"} {
-        incr index
-    }
-    set buffer [odb::dbInst_create $block $buffer_master clock_slew_buffer_$index]
-    set local [odb::dbNet_create $block clock_slew_net_$index]
-    $local setSigType CLOCK
-    lappend slew_nets $local
-    lassign [$inst getLocation] x y
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $local
-    $iterm connect $local
-    incr slow_pins
-}
-utl::info FLW 942 "Buffered $slow_pins register clock pins over $::env(ACE_ECO_CLOCK_SLEW) ns of slew"
+# A flop that the tree builder hung on a long branch net saw a clock slew of
+# 159 ps at the typical corner, against 150. Register clock pins over
+# ACE_ECO_CLOCK_SLEW at the slow corner are taken over by copies of their
+# net's driver (flow/common/clock_pin_slew.tcl).
+source $::env(ACE_FLOW)/common/clock_pin_slew.tcl
+set slew_nets [relieve_clock_pins $block $::env(ACE_ECO_CLOCK_SLEW) 100 clock_slew]
 
 # Slew and capacitance first, since repair after global routing is left
 # out at the top. The rounds that only resize leave it out too, because it
