@@ -61,7 +61,7 @@ stage_settings() {
 # The engine's timing views are inputs of every top stage that times, since
 # a new view leaves the top's floorplan as it was.
 place_hooks=("$root/flow/common/connect_supplies.tcl" "$root/flow/common/fastroute.tcl"
-             "$root/flow/common/scan_stitch.tcl" "$root/flow/common/clock_rc.tcl"
+             "$root/flow/common/scan_stitch.tcl"
              "$root/flow/common/mirroring.tcl" "$root"/flow/$level/*.tcl
              $(orfs_value ACE_ABSTRACT_FILES))
 handoff=$root/build/$level

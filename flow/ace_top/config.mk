@@ -105,7 +105,11 @@ export CTS_BUF_LIST = sg13g2_buf_4 sg13g2_buf_8
 # The trunk runs on Metal4 to TopMetal1: Metal5 along the south channel and
 # TopMetal1 up the spine.
 export ACE_CLOCK_LAYERS = Metal4-TopMetal1
-export PRE_CTS_TCL = $(ACE_FLOW)/common/clock_rc.tcl
+# The tree is built and balanced with the clock wire values of
+# flow/ace_top/layer_rc.tcl, as every later step times it. Metal5's
+# platform values in their place had put the engines' clock pins at 1.74 to
+# 1.78 ns where the same placement estimates 2.72 ns, and 0.15 ns apart
+# after balancing (run H's tree).
 # The trunk runs about 3 mm from the south-west corner to the engines, and
 # a buffer every 100 um gave 2,530 clock buffers, so they stand 200 um apart.
 export CTS_BUF_DISTANCE = 200
