@@ -10,26 +10,26 @@ place-1,ace_top,place,0.688,0.000,-0.498,54625,not run,11166650,23235,08:07; sof
 place-1,ace_top,floorplan,,,,,,11140683,,09:02; die 3661.92 x 3254.58; area includes engines and sum memories
 place-1,ace_top,place,0.665,0.000,-0.489,36379,not run,11166420,23206,09:02; pin channels east of each sum memory; own area 50%; overflow is u_sumsq tie nets over u_engine_3
 route-1,ace_engine,place,,,,0,,,,10:55; outline 1924.32 x 1360.80; scan chains stitched after global placement (2 x 2717 flops)
-route-1,ace_engine,route,,,,0,0,,,11:47; routed with no violation; first sign-off: hold -0.045 ns (fast) on 17 endpoints, SRAM A_DOUT 78 fF against 64, one clock buffer with fanout 16, scan_in[1] unbuffered
-route-1,ace_engine,route,,,,0,0,877422,54471,12:21; 25% capacitance margin, 0.2 ns hold margin, clock nets split to 8 loads; 57.0% utilization; sign-off: hold -0.057 ns (fast, 12 endpoints), setup -0.045 ns (1 endpoint), typical clock-pin slew 158.8 ps on one flop
-route-1,ace_engine,eco,,,,,0,,,12:50; timing ECO on the routed engine: 1 clock-pin buffer, 1 resize, 50 hold buffers, 105 nets rerouted with no violation
-route-1,ace_top,cts,-3.11,-3084.79,,,,,,13:27; hold repair found no path, because the flow's rewritten constraints had lost the crossings' pins (scan_replace) and held no hold path anywhere
-route-1,ace_top,cts,,,,,,,,13:33; constraints from synthesis: 5783 hold endpoints under the 0.2 ns margin, 5307 hold buffers, legalization failed (DPL-0036)
+route-1,ace_engine,route,,,,0,0,,,"11:47; routed with no violation; first sign-off: hold -0.045 ns (fast) on 17 endpoints, SRAM A_DOUT 78 fF against 64, one clock buffer with fanout 16, scan_in[1] unbuffered"
+route-1,ace_engine,route,,,,0,0,877422,54471,"12:21; 25% capacitance margin, 0.2 ns hold margin, clock nets split to 8 loads; 57.0% utilization; sign-off: hold -0.057 ns (fast, 12 endpoints), setup -0.045 ns (1 endpoint), typical clock-pin slew 158.8 ps on one flop"
+route-1,ace_engine,eco,,,,,0,,,"12:50; timing ECO on the routed engine: 1 clock-pin buffer, 1 resize, 50 hold buffers, 105 nets rerouted with no violation"
+route-1,ace_top,cts,-3.11,-3084.79,,,,,,"13:27; hold repair found no path, because the flow's rewritten constraints had lost the crossings' pins (scan_replace) and held no hold path anywhere"
+route-1,ace_top,cts,,,,,,,,"13:33; constraints from synthesis: 5783 hold endpoints under the 0.2 ns margin, 5307 hold buffers, legalization failed (DPL-0036)"
 route-1,ace_top,grt,,,,0,,,,13:37; hold margin 0.05 ns: 919 hold buffers after the tree; no global-route overflow with the top's own layer adjustments; repair after global routing crashed (signal 11) and is left out
 route-1,ace_top,route,,,,0,0,595239,29309,14:40; routed with no violation after five rounds of antenna repair; 892 engine-pin diodes; own-area utilization 56.6%
 route-1,ace_top,signoff,-2.093,,-0.342,,not finished,,,14:44; first whole run before the ECO: 179 setup and 71 hold endpoints (slow); recovery -1.50 ns; 833 unlisted crossings; DRC running at landing
-route-1,ace_top,eco,-1.045,,0.100,,,,,15:00; ECO on the nominal extraction: 44 clock-pin buffers, 36 repair buffers, 796 hold buffers; incremental global routing stopped after 30 minutes
+route-1,ace_top,eco,-1.045,,0.100,,,,,"15:00; ECO on the nominal extraction: 44 clock-pin buffers, 36 repair buffers, 796 hold buffers; incremental global routing stopped after 30 minutes"
 route-1,ace_engine,signoff,0.111,0.000,0.078,0,0,878266,54522,12:52; whole run after the ECO: every check passes but its record (recorded afterwards); DRC with extra rules 0 markers
-route-1,ace_engine,signoff,0.111,0.000,0.078,0,0,878266,54522,14:30; recorded whole run: 28 checks pass, record fails on three figures missing from runs/signoff.csv (recorded at 16:09)
+route-1,ace_engine,signoff,0.111,0.000,0.078,0,0,878266,54522,"14:30; recorded whole run: 28 checks pass, record fails on three figures missing from runs/signoff.csv (recorded at 16:09)"
 route-2,ace_engine,cts,,,,,,,,16:33; a buffer every 300 um (100 before) and a 0.1 ns hold margin; mean flop clock arrival 2.06 ns after the tree (flow) against 2.84; 711 hold buffers
-route-2,ace_engine,route,,,,0,0,,,16:53; routed with no violation; flops and SRAM clock pins clocked 1.34 to 1.94 ns after the pin (slow corner, nominal extraction) against 2.11 to 2.78
+route-2,ace_engine,route,,,,0,0,,,"16:53; routed with no violation; flops and SRAM clock pins clocked 1.34 to 1.94 ns after the pin (slow corner, nominal extraction) against 2.11 to 2.78"
 route-2,ace_engine,eco,,,,,0,,,17:04; 109 hold buffers and 222 nets rerouted; one antenna violation repaired with a diode in a second routing round
 route-2,ace_engine,signoff,0.196,0.000,0.068,0,0,811795,50955,17:23; whole run with --record: SIGNOFF PASS (28 checks); 54.5% utilization; DRC with the extra rules and LVS clean
 route-2,ace_top,cts,,,,,,,,17:22; engine clock pins balanced to 1.87 to 1.90 ns and the top's branches aimed at 3.47 ns (flow/ace_top/clock_balance.tcl); 265 hold buffers
-route-2,ace_top,grt,,,,0,,,,17:25; scan_mode held at 0 in the flow; repair after global routing without a crash: 20 setup endpoints, 213 hold buffers
-route-2,ace_top,route,,,,0,0,,,18:17; 27 minutes of detailed routing, 202 antenna diodes in two rounds; sign-off pre-check: setup -1.29 ns on 150 endpoints, recovery -0.49 ns
-route-2,ace_top,eco,,,,,0,,,18:57; 26 clock-pin buffers, 21 repair buffers, 727 hold buffers, 1663 nets rerouted in under a minute of incremental global routing, 22 diodes
-route-2,ace_top,signoff,-0.948,-18.34,-0.108,0,0,595590,29428,19:03; whole run with --record: SIGNOFF OPEN (27 checks pass incl. DRC and LVS; slack, clocks, electrical open); 56.6% own-area utilization
+route-2,ace_top,grt,,,,0,,,,"17:25; scan_mode held at 0 in the flow; repair after global routing without a crash: 20 setup endpoints, 213 hold buffers"
+route-2,ace_top,route,,,,0,0,,,"18:17; 27 minutes of detailed routing, 202 antenna diodes in two rounds; sign-off pre-check: setup -1.29 ns on 150 endpoints, recovery -0.49 ns"
+route-2,ace_top,eco,,,,,0,,,"18:57; 26 clock-pin buffers, 21 repair buffers, 727 hold buffers, 1663 nets rerouted in under a minute of incremental global routing, 22 diodes"
+route-2,ace_top,signoff,-0.948,-18.34,-0.108,0,0,595590,29428,"19:03; whole run with --record: SIGNOFF OPEN (27 checks pass incl. DRC and LVS; slack, clocks, electrical open); 56.6% own-area utilization"
 route-3,ace_engine,cts,,,,,,,,21:48; rebuilt from the tree with a 0.15 ns SRAM clock lead; 747 hold buffers (flow)
 route-3,ace_engine,eco,,,,,0,,,22:17; extraction scaled to each corner (slow 1.12; fast 0.88); 120 hold buffers; 5 repair buffers; 251 nets rerouted
 route-3,ace_engine,signoff,0.320,0.000,0.088,0,0,812583,,22:28; whole run with --record: SIGNOFF PASS (28 checks); 54.5% utilization; flops clocked 1.51 to 1.98 ns and SRAMs 1.54 to 1.60 ns at slow
@@ -68,5 +68,9 @@ closure-1,ace_top,route,,,,0,0,,,17:29 to 18:18; run H: first detailed route 26 
 closure-1,ace_top,eco,-0.480,,-0.030,,,,,18:20; run H ECO round 1 start on the extraction (clean build: -1.38 ns); 285 cells changed; no fanout violation
 closure-1,ace_engine,eco,0.310,,-0.030,0,,,,18:03 to 18:51; make engine from an empty build folder in 48 min; placement DEFs equal the clean build's; ECO with diodes off their nets changed 124 cells; not signed off
 closure-1,ace_top,signoff,0.220,0,0.051,0,0,567477,25872,19:32 to 19:51; run H: whole run with --record: SIGNOFF FAIL (electrical: 6 scan-enable pins over the slew limit and scan_en without a port buffer); 29 checks pass; port register skew 0.260 ns
-closure-1,ace_top,own-checks,0.220,,0.031,,,,,19:47 to 20:13 on run H: flat timing, views check, four-state, floorplan, TopMetal2, scan shift, the strict antenna deck and both port checks pass; clock tree fails (clk skew 0.810 ns and rd_clk 1.002 ns at the slow corner)
-closure-1,ace_engine,signoff,0.320,0,0.088,0,0,812583,51006,18:03 to 19:48 on run G's engine with the new bench: 29 checks pass (DRC with the extra rules, LVS, mutants 29 of 30); gatesim errored on checkout files replaced during the run; --only gatesim passed 12 of 12 at 19:56
+closure-1,ace_top,own-checks,0.220,,0.031,,,,,"19:47 to 20:13 on run H: flat timing, views check, four-state, floorplan, TopMetal2, scan shift, the strict antenna deck and both port checks pass; clock tree fails (clk skew 0.810 ns and rd_clk 1.002 ns at the slow corner)"
+closure-1,ace_engine,signoff,0.320,0,0.088,0,0,812583,51006,"18:03 to 19:48 on run G's engine with the new bench: 29 checks pass (DRC with the extra rules, LVS, mutants 29 of 30); gatesim errored on checkout files replaced during the run; --only gatesim passed 12 of 12 at 19:56"
+release-candidate,ace_engine,signoff,0.189,0,0.068,0,0,814711,51129,22:17 to 00:17; make signoff from a clean clone of 264ca78 (engine built 21:47 to 22:17): SIGNOFF PASS with --record; 29 checks; DRC with the extra rules 0 markers
+release-candidate,ace_engine,release,0.189,0,0.068,0,0,814711,51129,started by hand beside the run: signoff run --release on the same build: SIGNOFF PASS; 30 checks in 25 min
+release-candidate,ace_top,grt,0.034,,,0,,,,22:30; no overflow; -0.73 ns before repair; hold after repair left -0.124 ns on u_core_reset.stage_1 SCD in the flow's own constraints
+release-candidate,ace_top,eco,0.15,,,,,,,ECO entered at -0.26 ns (run H -0.48); rounds 1 to 3 changed 93; 56 and 24 cells; round 4 entered at +0.15 ns; stopped in round 4; flat clock check after round 2: clk skew 0.629 ns; insertion 4.822 ns; rd_clk 0.349 ns (PASS)

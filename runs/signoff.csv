@@ -1,18 +1,18 @@
 name,figure,value
 ace_engine,bench_frame_cycles,1024
 ace_engine,bench_gather_rate,1.701
-ace_engine,cell_area_um2,812583
+ace_engine,cell_area_um2,814711
 ace_engine,core_area_um2,2.59108e+06
 ace_engine,die_area_um2,2.61861e+06
 ace_engine,excepted_endpoints,0
 ace_engine,exceptions,3
-ace_engine,hold_slack_ns,0.088221
+ace_engine,hold_slack_ns,0.068032
 ace_engine,period_ns,8.695
-ace_engine,power_mw,37.1694
-ace_engine,setup_slack_ns,0.319641
+ace_engine,power_mw,37.2869
+ace_engine,setup_slack_ns,0.188732
 ace_engine,synth_cells,47941
 ace_engine,timed_endpoints,28678
-ace_engine,wire_length_um,2.39179e+06
+ace_engine,wire_length_um,2.3909e+06
 ace_top,bench_frame_cycles,1024
 ace_top,bench_gather_rate,1.701
 ace_top,cell_area_um2,567477

@@ -13,53 +13,55 @@ partitions (`ace_engine`, four 512 x 64 frame banks each) sit in a top
 
 ![Routed top with its four engines](runs/closure-1-ace_top.png)
 
-**Status: not yet signed off as a whole.** The last SIGNOFF PASS of the top with its four engines is run G of the
-clean-checkout build (commit 8fda3c0, ECO rounds 4 to 6 run by hand, 30
-checks), and of the engine its run of 13:06 on the same engine. The flow
-was then changed at the causes that had needed those hand rounds, and run
-H built the top with it on run G's engine: the ECO's six rounds ran
-inside the flow and converged, setup rose to +0.220 ns without ECO help
-at the reset pin, and `signoff run` gave SIGNOFF FAIL on electrical (slew
-at six scan-enable pins, and the scan_en port without a buffer). Flat
-clock skew over both levels read 0.810 ns for `clk` and 1.002 ns for
-`rd_clk` against 0.7. The causes of the electrical miss and of the
-`rd_clk` skew are fixed in the flow and checked at placement, not yet
-through routing, and the `clk` skew is not traced (runs/closure-1.rst).
-`make signoff` has not run as one command from a clean checkout, and no
-release run has been made.
+**Status: not yet signed off as a whole.** The release-candidate run,
+`make signoff` from a clean clone of commit 264ca78 in an empty build
+folder, gave SIGNOFF PASS for the engine, and again with `--release`, but
+did not finish: it was stopped in the top's ECO, in round 4 of 6, so the
+top's sign-off, the own checks and the port checks did not run on it
+(runs/release-candidate.rst). The last SIGNOFF PASS of the top is run G
+of the clean-checkout build (commit 8fda3c0, ECO rounds 4 to 6 run by
+hand). Run H, the top built by the flow of commit 12418fd, gave SIGNOFF
+FAIL on electrical and missed the clock skew over both levels. Both
+causes are fixed in the flow, and the release-candidate build's database
+after its second ECO round passes the flat clock check (`clk` skew
+0.629 ns) and has no slew violation in the project's own check, but
+neither is sign-off's verdict on a final database. No release run has
+been made.
 
 ## Targets
 
-Run H is the top built by the flow of commit 12418fd on the engine
-of run G (runs/closure-1.rst). Run G is the clean-checkout build of commit
-8fda3c0 with ECO rounds 4 to 6 run by hand (runs/clean-1.rst). The engine
-figures come from its sign-off of 13:06 on run G's engine, whose layout
-run H keeps.
+The engine figures come from the release-candidate run (commit 264ca78,
+runs/release-candidate.rst). The top's come from run H, the top built by
+the flow of commit 12418fd on the engine of run G (runs/closure-1.rst),
+and from run G, the clean-checkout build of commit 8fda3c0 with ECO
+rounds 4 to 6 run by hand (runs/clean-1.rst). Figures of the
+release-candidate build's top are from its database after ECO round 2,
+not from a final one.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 115 MHz (8.695 ns) | setup slack at the slow corner: engine +0.320 ns (13:06), top +0.220 ns (run H, 19:51; run G +0.065 ns) | runs/closure-1.rst |
-| hold | no violation at the slow and fast corners | engine +0.088 ns (13:06), top +0.051 ns (run H) at the fast corner | runs/closure-1.rst |
+| core clock | 115 MHz (8.695 ns) | setup slack at the slow corner: engine +0.189 ns (release candidate), top +0.220 ns (run H; run G +0.065 ns) | runs/release-candidate.rst, runs/closure-1.rst |
+| hold | no violation at the slow and fast corners | engine +0.068 ns (release candidate), top +0.051 ns (run H) at the fast corner | runs/release-candidate.rst, runs/closure-1.rst |
 | readout clock | 62.5 MHz, asynchronous | readout paths meet setup and hold (run H); port register skew 0.296 ns | runs/closure-1.rst |
 | scan shift | 25 MHz | shift mode meets setup and hold at both levels (13:06, run H); flat shift setup +12.0 ns (run H) | runs/closure-1.rst |
 | setup / hold uncertainty | 0.26 ns / 50 ps | in the SDC of both levels, judged by sign-off's sdc check | constraints/ |
 | port budgets | frame 3.9 ns, readout 6.4 ns, scan 40% of the shift period | constrained and sdc checks pass at both levels; port register skew at the top 0.260 ns (`clk`) and 0.296 ns (`rd_clk`) against 0.5 (run H) | runs/closure-1.rst |
-| clock insertion delay | at most 5.1 ns over both levels | 4.98 ns at the slow corner (flat check, run H; run G 4.86) | runs/closure-1.rst |
-| clock skew | at most 0.7 ns over both levels | **miss** in run H: `clk` 0.810 ns, `rd_clk` 1.002 ns at the slow corner (run G: 0.602 and 0.348) | runs/closure-1.rst |
+| clock insertion delay | at most 5.1 ns over both levels | 4.98 ns at the slow corner (flat check, run H; run G 4.86); 4.822 ns on the release-candidate build after ECO round 2 | runs/clock-1.rst |
+| clock skew | at most 0.7 ns over both levels | **miss** in run H: `clk` 0.810 ns, `rd_clk` 1.002 ns at the slow corner (run G: 0.602 and 0.348); release-candidate build after ECO round 2: 0.629 and 0.349 ns, no final database | runs/clock-1.rst |
 | partition utilization | 53% | engine 54.5%, top's own area 54.6% (floorplan check, run H) | runs/closure-1.rst |
 | outline | about 3:2; goal at most 2,700,000 um2 engine, 12,270,000 um2 top | top 4,230.72 x 2,816.10 um (1.50:1, 11,914,131 um2), engine 1,924.32 x 1,360.80 um (2,618,615 um2); goals pass (run H) | runs/closure-1.rst |
 | channels between partitions | at most 50 um | 49.1 um (west and east middle channels) | scripts/check_floorplan.tcl |
-| static IR drop | engine 2.0%, top 1.0% (3% per rail) | engine 0.06% (13:06), top 0.063% (run H) | runs/closure-1.rst |
+| static IR drop | engine 2.0%, top 1.0% (3% per rail) | engine 0.068% (release candidate), top 0.063% (run H) | runs/release-candidate.rst, runs/closure-1.rst |
 | routing layers | engine Metal1 to Metal5, top to TopMetal1, no TopMetal2 | no TopMetal2 shape in either GDS (run H) | runs/closure-1.rst |
-| DRC and LVS | no violation, no waiver | engine: DRC 0 with the main and extra rules, LVS clean (13:06, and 19:48 on the new bench); top: DRC 0 with the main rules (extra rules off, as at a release of over 10,000 cells), LVS clean (run H) | runs/closure-1.rst |
-| slew, capacitance, fanout | the library's limits | **miss** in run H: 6 pins over 2.507 ns of slew (worst 2.558 ns) on the scan enable's net, and `scan_en` without a port buffer | runs/closure-1.rst |
+| DRC and LVS | no violation, no waiver | engine: DRC 0 with the main and extra rules, LVS clean (release candidate); top: DRC 0 with the main rules (extra rules off, as at a release of over 10,000 cells), LVS clean (run H) | runs/release-candidate.rst, runs/closure-1.rst |
+| slew, capacitance, fanout | the library's limits | engine passes (release candidate); **miss** at the top in run H: 6 pins over 2.507 ns of slew (worst 2.558 ns) on the scan enable's net, and `scan_en` without a port buffer; fixed in the flow, not yet judged by sign-off | runs/closure-1.rst, runs/release-candidate.rst |
 | antennas | the kit's rule, no waiver | sign-off's antenna check passes (run H); stricter deck: 12 gates over 200, worst 200.1, none over 220 (run H) | runs/closure-1.rst |
 | throughput | one frame per 1,024 cycles | 1,024 cycles per frame (bench `workload`) | runs/bench-1.rst |
 | gather rate | at least 1.1 samples per cycle | 1.70 on the workload, 1.30 at the worst geometry (bench); model worst case 1.32 | runs/gather-model.rst |
 | coordinate to sample latency | at most 9 cycles | 7 cycles from grant to interpolated sample on every granted sample of the top's twelve runs (RTL) | runs/bench-1.rst |
 | cells | about 17,000 per engine, 11,000 top, 79,000 placed | 51,006 per engine and 25,872 in the top, 229,896 placed in all (run H); the plan's corrected size | doc/plan.rst |
 | coverage | 90% of lines and branches | 99.3% of lines and 98.9% of branches (run H) | runs/closure-1.rst |
-| mutants | 26 of 30 and 14 of 20 | top 26 of 30 and 18 of 20 (run H), engine 29 of 30 and 18 of 20 (19:48) | runs/mutants-1.rst |
+| mutants | 26 of 30 and 14 of 20 | top 26 of 30 and 18 of 20 (run H), engine 29 of 30 and 18 of 20 (release candidate) | runs/mutants-1.rst, runs/release-candidate.rst |
 | port check: remap table | every memory and clock gate mapped | REMAP PASS on the final netlists of run H (18 memories, 239 clock gates) | runs/closure-1.rst |
 | port check: result streams | sky130 and IHP bit-identical | identical on all 12 runs on the final netlists of run H | runs/closure-1.rst |
 
@@ -110,26 +112,23 @@ Closed:
 
 Open, each with its figure in `signoff/pending` where it has one:
 
-- The top's sign-off on the current flow: run H failed electrical (six
-  scan-enable pins over the slew limit, `scan_en` without a port buffer).
-  Fixed in `flow/common/scan_stitch.tcl`, checked at placement only
-  (`signoff/pending`).
-- Clock skew over both levels in run H: `clk` 0.810 ns and `rd_clk`
-  1.002 ns against 0.7. The `rd_clk` cause (the readout synchronizer at
-  the east pin) is fixed and checked at placement; the late accumulator
-  branch of `clk` is not traced (`signoff/pending`).
-- The release-candidate run: `make signoff` from a clean checkout in an
-  empty build folder, and after it the release run. Neither has run. The
-  engine was rebuilt by `make engine` from an empty build folder in
-  48 min, with placement DEFs equal to the signed-off engine's, but its
-  ECO now differs and that engine is not signed off.
-- The engine's whole sign-off on the new bench (18:03 to 19:48) passed 29
-  checks and failed its gate-level check, because files of the checkout
-  were replaced while it ran. `signoff run --only gatesim` on the same
-  engine then passed 12 of 12 (19:56), but no single whole run of the
-  engine on the new bench has passed.
-- The ECO still runs six rounds, where run H's last two changed 2 and 0
-  cells.
+- The top's sign-off on the current flow. Run H failed electrical on the
+  scan enable's net. The fix (a buffer at the `scan_en` pin, in
+  `flow/common/scan_stitch.tcl`) is in the release-candidate build, whose
+  database after ECO round 2 drives one load from the pin and has no slew
+  violation in the project's own check; sign-off has not judged it.
+- Clock skew over both levels on a final database (`signoff/pending`).
+  Run H read `clk` 0.810 ns and `rd_clk` 1.002 ns. Slow clock pins are now
+  taken over by copies of their drivers instead of buffers, the tree is
+  built and balanced on the layer RC, and the readout synchronizer stays
+  among its registers; the release-candidate build then read 0.629 and
+  0.349 ns after ECO round 2 (runs/clock-1.rst). The tree hook's balancing
+  of the engine pins still misjudges a buffer in front of an engine pin,
+  which the ECO then corrects over two rounds.
+- The release-candidate run did not finish. The top's ECO rounds took 21
+  to 54 minutes each against run H's 5 to 21, so `make signoff` needs
+  more than the five hours it had. The release run has not been made.
+- The ECO still runs six rounds.
 - Top mutant 14 (the result FIFO stops one word earlier) changes only the
   timing at the result port and is not caught (runs/mutants-1.rst).
 - The latency is measured from the grant, not from the coordinate
@@ -162,7 +161,7 @@ The test command, which continuous integration runs:
 | `make top` | the top to GDS, its timing ECO and its hand-off views (builds the engine first) |
 | `make views` | hand-off views of both levels in `build/ace_engine` and `build/ace_top` |
 | `make views-from-final` | the hand-off views from the final databases in place, without the flow |
-| `make signoff` | every level to GDS, `signoff run` on both levels, the own checks and both port checks on the final netlists (hours) |
+| `make signoff` | every level to GDS, `signoff run` on both levels, the own checks and both port checks on the final netlists (hours; `SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv`) |
 | `make own-checks` | scan shift, four-state reset, flat timing, clock tree, TopMetal2 spacing, strict antenna, floorplan and hand-off view checks on the final results |
 | `make own-checks-selftest` | each own check on bad inputs, where it must fail |
 | `make flat-timing-kit` | flat timing on the kit's cell library (revision 0.1.4), compared with the flow's copy |
