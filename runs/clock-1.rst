@@ -47,9 +47,9 @@ During the tree's hook, run H's engine clock pins read 1.74 to 1.78 ns
 (FLW-0933), while the same database read in a session of its own, with
 the layer RC that every later step uses, gives 2.72 ns for
 ``u_engine_1/clk``, and the routed top 2.68 ns. The hook before the tree
-set the clock wires to Metal5's platform values (``set_wire_rc -clock
--layer Metal5``). In one session on run H's tree, that single command
-moved ``u_engine_1/clk`` from 2.722 to 1.782 ns and
+set the clock wires to Metal5's values with one command for all corners
+(``set_wire_rc -clock -layer Metal5``). Which values it took was not read
+out. In one session on run H's tree, that single command moved ``u_engine_1/clk`` from 2.722 to 1.782 ns and
 ``u_accumulator.low_square[8]`` from 4.712 to 3.561 ns. The balancing was
 therefore done on arrivals that none of the later steps see, and the
 routed engine pins came out 0.15 ns apart. The override is removed, so the
@@ -79,8 +79,8 @@ On run H's placement (estimates):
 
 The tree builder placed the same 2,124 buffers in each case.
 
-What was tried and not kept
----------------------------
+Other runs
+----------
 
 - The ECO's first round with the copies, on run H's routed database, which
   still had the tree hook's four pin buffers: 52 slow pins, 17 copies,

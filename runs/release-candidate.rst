@@ -53,15 +53,15 @@ Timeline
      - 28
    * - top: ECO round 3
      - 00:59
-     - 01:20
-     - 21
-   * - top: ECO round 4
+     - 01:33
+     - 34
+   * - top: ECO round 4 (11 nets to route again)
      - 01:34
-     - not finished at 01:50
-     - 
+     - not finished at 02:00
+     - over 26
 
-The ECO's rounds took 21 to 54 minutes each, where run H's took 5 to
-21. Round 1's detailed routing began with 7,898 violations on 207 rerouted
+The ECO's finished rounds took 28 to 54 minutes each, where run H's
+took 5 to 21. Round 1's detailed routing began with 7,898 violations on 207 rerouted
 nets and needed six iterations and an antenna round. The first round moved
 seven clock drivers and added four copies (runs/clock-1.rst), whose clock
 nets were routed again with everything beside them. That cause is

@@ -125,7 +125,7 @@ Open, each with its figure in `signoff/pending` where it has one:
   0.349 ns after ECO round 2 (runs/clock-1.rst). The tree hook's balancing
   of the engine pins still misjudges a buffer in front of an engine pin,
   which the ECO then corrects over two rounds.
-- The release-candidate run did not finish. The top's ECO rounds took 21
+- The release-candidate run did not finish. The top's ECO rounds took 28
   to 54 minutes each against run H's 5 to 21, so `make signoff` needs
   more than the five hours it had. The release run has not been made.
 - The ECO still runs six rounds.
