@@ -57,8 +57,8 @@ Timeline
      - 34
    * - top: ECO round 4 (11 nets to route again)
      - 01:34
-     - not finished at 02:00
-     - over 26
+     - not finished at 02:10
+     - over 36
 
 The ECO's finished rounds took 28 to 54 minutes each, where run H's
 took 5 to 21. Round 1's detailed routing began with 7,898 violations on 207 rerouted
