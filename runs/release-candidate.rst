@@ -12,7 +12,7 @@ clock changes of runs/clock-1.rst.
 
 The run did not finish. The engine's part is complete: SIGNOFF PASS, and
 SIGNOFF PASS again with ``--release``. The top was in its ECO's fourth
-round of six when the run was stopped, five hours after it began, so the
+round of six when the run was stopped, 4 h 40 min after it began, so the
 top's sign-off, the own checks and the port checks did not run on it. The
 figures for the top below come from the databases between rounds, read
 by the project's own sessions, and are not sign-off's.

@@ -127,7 +127,7 @@ Open, each with its figure in `signoff/pending` where it has one:
   which the ECO then corrects over two rounds.
 - The release-candidate run did not finish. The top's ECO rounds took 28
   to 54 minutes each against run H's 5 to 21, so `make signoff` needs
-  more than the five hours it had. The release run has not been made.
+  more than the 4 h 40 min it had. The release run has not been made.
 - The ECO still runs six rounds.
 - Top mutant 14 (the result FIFO stops one word earlier) changes only the
   timing at the result port and is not caught (runs/mutants-1.rst).
