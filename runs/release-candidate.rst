@@ -11,8 +11,8 @@ removed by name, readout synchronizer among its registers) and the two
 clock changes of runs/clock-1.rst.
 
 The run did not finish. The engine's part is complete: SIGNOFF PASS, and
-SIGNOFF PASS again with ``--release``. The top was in its ECO's fourth
-round of six when the run was stopped, 4 h 40 min after it began, so the
+SIGNOFF PASS again with ``--release``. The top had finished four of its ECO's
+six rounds when the run was stopped, 4 h 40 min after it began, so the
 top's sign-off, the own checks and the port checks did not run on it. The
 figures for the top below come from the databases between rounds, read
 by the project's own sessions, and are not sign-off's.
@@ -57,10 +57,11 @@ Timeline
      - 34
    * - top: ECO round 4 (11 nets to route again)
      - 01:34
-     - not finished at 02:10
-     - over 36
+     - 02:19
+     - 45
 
-The ECO's finished rounds took 28 to 54 minutes each, where run H's
+The ECO's finished rounds took 28 to 54 minutes each (45 for round 4,
+which routed 11 nets again), where run H's
 took 5 to 21. Round 1's detailed routing began with 7,898 violations on 207 rerouted
 nets and needed six iterations and an antenna round. The first round moved
 seven clock drivers and added four copies (runs/clock-1.rst), whose clock

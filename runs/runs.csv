@@ -73,4 +73,4 @@ closure-1,ace_engine,signoff,0.320,0,0.088,0,0,812583,51006,"18:03 to 19:48 on r
 release-candidate,ace_engine,signoff,0.189,0,0.068,0,0,814711,51129,22:17 to 00:17; make signoff from a clean clone of 264ca78 (engine built 21:47 to 22:17): SIGNOFF PASS with --record; 29 checks; DRC with the extra rules 0 markers
 release-candidate,ace_engine,release,0.189,0,0.068,0,0,814711,51129,started by hand beside the run: signoff run --release on the same build: SIGNOFF PASS; 30 checks in 25 min
 release-candidate,ace_top,grt,0.034,,,0,,,,22:30; no overflow; -0.73 ns before repair; hold after repair left -0.124 ns on u_core_reset.stage_1 SCD in the flow's own constraints
-release-candidate,ace_top,eco,0.15,,,,,,,ECO entered at -0.26 ns (run H -0.48); rounds 1 to 3 changed 93; 56 and 24 cells; round 4 entered at +0.15 ns; stopped in round 4; flat clock check after round 2: clk skew 0.629 ns; insertion 4.822 ns; rd_clk 0.349 ns (PASS)
+release-candidate,ace_top,eco,0.15,,,,,,,ECO entered at -0.26 ns (run H -0.48); rounds 1 to 3 changed 93; 56 and 24 cells; round 4 entered at +0.15 ns; stopped after round 4 (01:34 to 02:19); flat clock check after round 2: clk skew 0.629 ns; insertion 4.822 ns; rd_clk 0.349 ns (PASS)

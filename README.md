@@ -16,7 +16,7 @@ partitions (`ace_engine`, four 512 x 64 frame banks each) sit in a top
 **Status: not yet signed off as a whole.** The release-candidate run,
 `make signoff` from a clean clone of commit 264ca78 in an empty build
 folder, gave SIGNOFF PASS for the engine, and again with `--release`, but
-did not finish: it was stopped in the top's ECO, in round 4 of 6, so the
+did not finish: it was stopped in the top's ECO, after round 4 of 6, so the
 top's sign-off, the own checks and the port checks did not run on it
 (runs/release-candidate.rst). The last SIGNOFF PASS of the top is run G
 of the clean-checkout build (commit 8fda3c0, ECO rounds 4 to 6 run by
