@@ -116,7 +116,8 @@ Open, each with its figure in `signoff/pending` where it has one:
   scan enable's net. The fix (a buffer at the `scan_en` pin, in
   `flow/common/scan_stitch.tcl`) is in the release-candidate build, whose
   database after ECO round 2 drives one load from the pin and has no slew
-  violation in the project's own check; sign-off has not judged it.
+  violation in the project's own check; sign-off has not judged it
+  (`signoff/pending`).
 - Clock skew over both levels on a final database (`signoff/pending`).
   Run H read `clk` 0.810 ns and `rd_clk` 1.002 ns. Slow clock pins are now
   taken over by copies of their drivers instead of buffers, the tree is
