@@ -76,6 +76,65 @@ foreach inst [$block getInsts] {
         $inst setPlacementStatus LOCKED
     }
 }
+
+# ANTENNA DIODES OFF THEIR NETS
+# Antenna diodes count against the fanout limit, since their pin has no
+# fanout_load and the library's default of 1 applies, while sign-off counts
+# none. Each round's antenna repair added diodes, so nets of seven loads
+# were split again round after round. In the rounds that buffer, the diodes
+# are off their nets for the repair and go back on the same nets after it.
+# They come off before incremental global routing starts, and the diodes
+# of nets that the round does not route again go back after it ends: taken
+# off and put back inside it, they marked all 1,236 diode nets of the top
+# as changed, and detailed routing of a round that rerouted 11 nets began
+# with 9,102 violations and took 45 minutes (the release-candidate build's
+# round 4; its round 5, which took no diode off, began with 29 and took 7).
+# Taken off before it starts, a round of the same kind on that build's
+# final database began with 15 violations and took 7 minutes.
+# Repair and timing repair see the nets without the diodes' pin capacitance
+# (1.1 fF each); the next round's extraction has them back.
+set diode_pins {}
+if {$round <= $buffer_rounds} {
+    foreach inst [$block getInsts] {
+        if {![string match sg13g2_antenna* [[$inst getMaster] getName]]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {[$iterm isInputSignal] && $net ne "NULL"} {
+                set others {}
+                foreach other [$net getITerms] {
+                    if {![string match sg13g2_antenna* [[[$other getInst] getMaster] getName]]} {
+                        lappend others [list [[$other getInst] getName] [[$other getMTerm] getName]]
+                    }
+                }
+                lappend diode_pins $iterm [$net getName] $others
+            }
+        }
+    }
+    foreach {iterm net_name others} $diode_pins {
+        $iterm disconnect
+    }
+}
+
+# The net that a diode goes back on: its own, or, where timing repair took
+# out a buffer and with it the net, the net that now holds the pins that
+# it shared
+proc diode_net {block net_name others} {
+    set net [$block findNet $net_name]
+    if {$net ne "NULL"} {
+        return $net
+    }
+    foreach other $others {
+        lassign $other inst_name pin_name
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} continue
+        set iterm [$inst findITerm $pin_name]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+            return [$iterm getNet]
+        }
+    }
+    utl::error FLW 968 "Net $net_name of a diode and every pin that it held are gone after repair"
+}
+
 global_route -start_incremental
 
 # CLOCK WINDOW
@@ -284,31 +343,9 @@ set slew_nets [relieve_clock_pins $block $::env(ACE_ECO_CLOCK_SLEW) 100 clock_sl
 # still buffers nets without parasitics: in the last round of the build
 # from a clean checkout it split a fanout net behind a sg13g2_buf_1 that
 # no round extracted, and sign-off read -0.73 ns through it.
-# Antenna diodes count against the fanout limit, since their pin has no
-# fanout_load and the library's default of 1 applies, while sign-off counts
-# none. Each round's antenna repair added diodes, so nets of seven loads
-# were split again round after round. The diodes are off their nets for the
-# repair and go back on the same nets after it.
 if {$round <= $buffer_rounds} {
-    set diode_pins {}
-    foreach inst [$block getInsts] {
-        if {![string match sg13g2_antenna* [[$inst getMaster] getName]]} continue
-        foreach iterm [$inst getITerms] {
-            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-                lappend diode_pins $iterm [[$iterm getNet] getName]
-                $iterm disconnect
-            }
-        }
-    }
     repair_design -cap_margin $::env(CAP_MARGIN) -slew_margin 10
-    foreach {iterm net_name} $diode_pins {
-        set net [$block findNet $net_name]
-        if {$net eq "NULL"} {
-            utl::error FLW 968 "Net $net_name of a diode is gone after repair_design"
-        }
-        $iterm connect $net
-    }
-    utl::info FLW 967 "Repair of slew, capacitance and fanout with [expr {[llength $diode_pins] / 2}] diodes off their nets"
+    utl::info FLW 967 "Repair of slew, capacitance and fanout with [expr {[llength $diode_pins] / 3}] diodes off their nets"
 }
 
 # DRIVER SIZING
@@ -484,8 +521,25 @@ dict for {name net} $nets {
         odb::dbWire_destroy [$net getWire]
     }
 }
+# Diodes of nets that are routed again go back before global routing ends,
+# so that their pins are routed; the others after it
+set later {}
+foreach {iterm net_name others} $diode_pins {
+    set net [diode_net $block $net_name $others]
+    if {[dict exists $nets [$net getName]]} {
+        $iterm connect $net
+    } else {
+        lappend later $iterm $net
+    }
+}
 utl::info FLW 941 "ECO reroutes [dict size $nets] nets"
 global_route -end_incremental
+foreach {iterm net} $later {
+    $iterm connect $net
+}
+if {$round <= $buffer_rounds} {
+    utl::info FLW 969 "[expr {[llength $later] / 2}] diodes back on nets that are not routed again"
+}
 detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
 
 # Rerouted nets can break the antenna rules again (one net in the engine's
