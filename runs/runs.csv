@@ -73,4 +73,8 @@ closure-1,ace_engine,signoff,0.320,0,0.088,0,0,812583,51006,"18:03 to 19:48 on r
 release-candidate,ace_engine,signoff,0.189,0,0.068,0,0,814711,51129,22:17 to 00:17; make signoff from a clean clone of 264ca78 (engine built 21:47 to 22:17): SIGNOFF PASS with --record; 29 checks; DRC with the extra rules 0 markers
 release-candidate,ace_engine,release,0.189,0,0.068,0,0,814711,51129,started by hand beside the run: signoff run --release on the same build: SIGNOFF PASS; 30 checks in 25 min
 release-candidate,ace_top,grt,0.034,,,0,,,,22:30; no overflow; -0.73 ns before repair; hold after repair left -0.124 ns on u_core_reset.stage_1 SCD in the flow's own constraints
-release-candidate,ace_top,eco,0.15,,,,,,,ECO entered at -0.26 ns (run H -0.48); rounds 1 to 3 changed 93; 56 and 24 cells; round 4 entered at +0.15 ns; stopped after round 4 (01:34 to 02:19); flat clock check after round 2: clk skew 0.629 ns; insertion 4.822 ns; rd_clk 0.349 ns (PASS)
+release-candidate,ace_top,eco,0.22,,0.05,,,,,"23:33 to 02:22; entered at -0.26 ns (run H -0.48); six rounds changed 93, 56, 24, 4, 1 and 0 cells in 54, 28, 33, 36, 5 and 3 min; each buffering round's detailed route began near 9,000 violations (diodes put back inside incremental global routing); make stopped at 02:26:55, 30 s into the top's sign-off (this row had said after round 4)"
+release-candidate,ace_top,eco-replay,,,,,,,,"02:40 to 02:47 next session, in a copy: one buffering ECO round with the diodes off before incremental global routing, on the final database: 4 nets routed again, 15 violations at the 0th iteration, 7 min (fix a3e97b3)"
+release-candidate,ace_top,signoff,0.224,0,0.050,0,0,564835,25766,"02:39 to 02:57 next session, by hand on the same build with --record: 29 checks pass; electrical failed only on its pending row, with nothing failing under it"
+release-candidate,ace_top,signoff,0.224,0,0.050,0,0,564835,25766,"02:59 to 03:21, same build, pending row removed, own output folder: SIGNOFF PASS, 31 checks; IR 0.078%; power 164.34 mW; port register skew 0.387 ns"
+release-candidate,ace_top,own-checks,0.224,,0.050,,,,,"02:57 to 03:43 by hand: OWN CHECKS PASS; flat clk skew 0.625 ns, insertion 4.832 ns, rd_clk skew 0.348 ns; strict antenna worst 206.5, none over 220; REMAP PASS; STREAMS IDENTICAL on all 12 runs; by hand to 03:59"

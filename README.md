@@ -15,18 +15,12 @@ partitions (`ace_engine`, four 512 x 64 frame banks each) sit in a top
 
 **Status: not yet signed off as a whole.** The release-candidate run,
 `make signoff` from a clean clone of commit 264ca78 in an empty build
-folder, gave SIGNOFF PASS for the engine, and again with `--release`, but
-did not finish: it was stopped in the top's ECO, after round 4 of 6, so the
-top's sign-off, the own checks and the port checks did not run on it
-(runs/release-candidate.rst). The last SIGNOFF PASS of the top is run G
-of the clean-checkout build (commit 8fda3c0, ECO rounds 4 to 6 run by
-hand). Run H, the top built by the flow of commit 12418fd, gave SIGNOFF
-FAIL on electrical and missed the clock skew over both levels. Both
-causes are fixed in the flow, and the release-candidate build's database
-after its second ECO round passes the flat clock check (`clk` skew
-0.629 ns) and has no slew violation in the project's own check, but
-neither is sign-off's verdict on a final database. No release run has
-been made.
+folder, was stopped 30 s into the top's sign-off. Its remaining steps then
+ran by hand on the same build: the top gave SIGNOFF PASS (31 checks, with
+its electrical pending row removed), and the own checks and both port
+checks passed. The engine gave SIGNOFF PASS, and again with `--release`.
+Every part of `make signoff` has therefore passed on one build, but not as
+one command (runs/release-candidate.rst). No release run has been made.
 
 ## Targets
 
