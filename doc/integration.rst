@@ -222,7 +222,8 @@ Clocks
 The chip's clock tree must deliver ``clk`` to the block's pin with its
 own insertion delay, and the block's tree takes it from there to every
 flop and SRAM clock pin of both levels. The figures are the flat clock
-check on run G of the clean-checkout build, from the pin to the sinks.
+check on the release-candidate build's final databases, from the pin to
+the sinks.
 
 .. list-table::
    :header-rows: 1
@@ -235,24 +236,24 @@ check on run G of the clean-checkout build, from the pin to the sinks.
      - spread of latest (ns)
    * - ``clk``
      - slow 1.08 V 125 C
-     - 3.794
-     - 4.861
-     - 0.602
+     - 3.806
+     - 4.832
+     - 0.625
    * - ``clk``
      - fast 1.32 V -40 C
-     - 1.681
-     - 2.209
-     - 0.311
+     - 1.651
+     - 2.142
+     - 0.317
    * - ``rd_clk``
      - slow 1.08 V 125 C
-     - 1.678
-     - 2.232
+     - 1.803
+     - 2.341
      - 0.348
    * - ``rd_clk``
      - fast 1.32 V -40 C
-     - 0.710
-     - 0.974
-     - 0.170
+     - 0.745
+     - 0.992
+     - 0.169
 
 The specification allows 5.1 ns of insertion and 0.7 ns of skew for
 ``clk``. ``clk`` runs at 115 MHz and ``rd_clk`` at 62.5 MHz, and the two
@@ -265,8 +266,9 @@ Every input is captured in a flip-flop and every output comes from one.
 Each budget counts from the mean clock arrival at the block's registers,
 and the constraints name one register near that mean as the reference.
 The SDC files of ``make views`` name it in each ``-reference_pin``. In
-run G it was ``u_store.entry[3].sum[1]`` for ``clk`` and
-``u_result_read.result_data[5]`` for ``rd_clk``. A new layout picks its own.
+the release-candidate build it was ``u_store.entry[15].power_first[17]``
+for ``clk`` and ``u_result_read.result_data[49]`` for ``rd_clk``. A new
+layout picks its own.
 
 .. list-table::
    :header-rows: 1
@@ -338,8 +340,8 @@ that are wider than 5 um and run side by side for over 50 um must keep
 5 um between them (TM2.bR).
 
 The static IR drop limit of 3% per rail is shared as 2.0% in the engines
-and 1.0% in the top. Sign-off on run G read 0.060% in the engine and
-0.091% in the top, fed at the top's straps. The chip's own drop to those
+and 1.0% in the top. Sign-off on the release-candidate build read 0.068%
+in the engine and 0.078% in the top, fed at the top's straps. The chip's own drop to those
 straps is not part of the block's budget, so the chip must hold it within
 what remains of 3% at the block after the block's own drop.
 

@@ -286,9 +286,9 @@ in a folder of its own, 02:59 to 03:21):
    * - placed cells (top's own)
      - 25,766
      - 25,872
-   * - port register skew
-     - 0.387 ns
-     - 0.296 ns
+   * - port register skew, functional mode, slow corner
+     - ``clk`` 0.285 ns, ``rd_clk`` 0.217 ns
+     - ``clk`` 0.260 ns, ``rd_clk`` 0.296 ns
    * - DRC, main rules
      - 0
      - 0

@@ -76,5 +76,5 @@ release-candidate,ace_top,grt,0.034,,,0,,,,22:30; no overflow; -0.73 ns before r
 release-candidate,ace_top,eco,0.22,,0.05,,,,,"23:33 to 02:22; entered at -0.26 ns (run H -0.48); six rounds changed 93, 56, 24, 4, 1 and 0 cells in 54, 28, 33, 36, 5 and 3 min; each buffering round's detailed route began near 9,000 violations (diodes put back inside incremental global routing); make stopped at 02:26:55, 30 s into the top's sign-off (this row had said after round 4)"
 release-candidate,ace_top,eco-replay,,,,,,,,"02:40 to 02:47 next session, in a copy: one buffering ECO round with the diodes off before incremental global routing, on the final database: 4 nets routed again, 15 violations at the 0th iteration, 7 min (fix a3e97b3)"
 release-candidate,ace_top,signoff,0.224,0,0.050,0,0,564835,25766,"02:39 to 02:57 next session, by hand on the same build with --record: 29 checks pass; electrical failed only on its pending row, with nothing failing under it"
-release-candidate,ace_top,signoff,0.224,0,0.050,0,0,564835,25766,"02:59 to 03:21, same build, pending row removed, own output folder: SIGNOFF PASS, 31 checks; IR 0.078%; power 164.34 mW; port register skew 0.387 ns"
+release-candidate,ace_top,signoff,0.224,0,0.050,0,0,564835,25766,"02:59 to 03:21, same build, pending row removed, own output folder: SIGNOFF PASS, 31 checks; IR 0.078%; power 164.34 mW; port register skew 0.285 ns (clk) and 0.217 ns (rd_clk) in functional mode"
 release-candidate,ace_top,own-checks,0.224,,0.050,,,,,"02:57 to 03:43 by hand: OWN CHECKS PASS; flat clk skew 0.625 ns, insertion 4.832 ns, rd_clk skew 0.348 ns; strict antenna worst 206.5, none over 220; REMAP PASS; STREAMS IDENTICAL on all 12 runs; by hand to 03:59"

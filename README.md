@@ -11,7 +11,7 @@ out 64 bits wide on an asynchronous readout clock. Four hardened engine
 partitions (`ace_engine`, four 512 x 64 frame banks each) sit in a top
 (`ace_top`) with two 256 x 64 sum memories.
 
-![Routed top with its four engines](runs/closure-1-ace_top.png)
+![Routed top with its four engines](runs/release-candidate-ace_top.png)
 
 **Status: not yet signed off as a whole.** The release-candidate run,
 `make signoff` from a clean clone of commit 264ca78 in an empty build
@@ -24,40 +24,36 @@ one command (runs/release-candidate.rst). No release run has been made.
 
 ## Targets
 
-The engine figures come from the release-candidate run (commit 264ca78,
-runs/release-candidate.rst). The top's come from run H, the top built by
-the flow of commit 12418fd on the engine of run G (runs/closure-1.rst),
-and from run G, the clean-checkout build of commit 8fda3c0 with ECO
-rounds 4 to 6 run by hand (runs/clean-1.rst). Figures of the
-release-candidate build's top are from its database after ECO round 2,
-not from a final one.
+Every figure comes from the release-candidate run, the clean-clone build
+of commit 264ca78, whose last steps ran by hand on the same build
+(runs/release-candidate.rst), unless the row names another run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 115 MHz (8.695 ns) | setup slack at the slow corner: engine +0.189 ns (release candidate), top +0.220 ns (run H; run G +0.065 ns) | runs/release-candidate.rst, runs/closure-1.rst |
-| hold | no violation at the slow and fast corners | engine +0.068 ns (release candidate), top +0.051 ns (run H) at the fast corner | runs/release-candidate.rst, runs/closure-1.rst |
-| readout clock | 62.5 MHz, asynchronous | readout paths meet setup and hold (run H); port register skew 0.296 ns | runs/closure-1.rst |
-| scan shift | 25 MHz | shift mode meets setup and hold at both levels (13:06, run H); flat shift setup +12.0 ns (run H) | runs/closure-1.rst |
+| core clock | 115 MHz (8.695 ns) | setup slack at the slow corner: engine +0.189 ns, top +0.224 ns | runs/release-candidate.rst |
+| hold | no violation at the slow and fast corners | engine +0.068 ns, top +0.050 ns at the fast corner | runs/release-candidate.rst |
+| readout clock | 62.5 MHz, asynchronous | readout paths meet setup and hold; port register skew 0.217 ns | runs/release-candidate.rst |
+| scan shift | 25 MHz | shift mode meets setup and hold at both levels; flat shift setup +12.0 ns | runs/release-candidate.rst |
 | setup / hold uncertainty | 0.26 ns / 50 ps | in the SDC of both levels, judged by sign-off's sdc check | constraints/ |
-| port budgets | frame 3.9 ns, readout 6.4 ns, scan 40% of the shift period | constrained and sdc checks pass at both levels; port register skew at the top 0.260 ns (`clk`) and 0.296 ns (`rd_clk`) against 0.5 (run H) | runs/closure-1.rst |
-| clock insertion delay | at most 5.1 ns over both levels | 4.98 ns at the slow corner (flat check, run H; run G 4.86); 4.822 ns on the release-candidate build after ECO round 2 | runs/clock-1.rst |
-| clock skew | at most 0.7 ns over both levels | **miss** in run H: `clk` 0.810 ns, `rd_clk` 1.002 ns at the slow corner (run G: 0.602 and 0.348); release-candidate build after ECO round 2: 0.629 and 0.349 ns, no final database | runs/clock-1.rst |
-| partition utilization | 53% | engine 54.5%, top's own area 54.6% (floorplan check, run H) | runs/closure-1.rst |
-| outline | about 3:2; goal at most 2,700,000 um2 engine, 12,270,000 um2 top | top 4,230.72 x 2,816.10 um (1.50:1, 11,914,131 um2), engine 1,924.32 x 1,360.80 um (2,618,615 um2); goals pass (run H) | runs/closure-1.rst |
+| port budgets | frame 3.9 ns, readout 6.4 ns, scan 40% of the shift period | constrained and sdc checks pass at both levels; port register skew at the top 0.285 ns (`clk`) and 0.217 ns (`rd_clk`) against 0.5 | runs/release-candidate.rst |
+| clock insertion delay | at most 5.1 ns over both levels | 4.832 ns at the slow corner (flat clock check) | runs/release-candidate.rst |
+| clock skew | at most 0.7 ns over both levels | `clk` 0.625 ns, `rd_clk` 0.348 ns at the slow corner (flat clock check) | runs/release-candidate.rst |
+| partition utilization | 53% | engine 54.6%, top's own area 54.4% (floorplan check) | runs/release-candidate.rst |
+| outline | about 3:2; goal at most 2,700,000 um2 engine, 12,270,000 um2 top | top 4,230.72 x 2,816.10 um (1.50:1, 11,914,131 um2), engine 1,924.32 x 1,360.80 um (2,618,615 um2); goals pass | runs/release-candidate.rst |
 | channels between partitions | at most 50 um | 49.1 um (west and east middle channels) | scripts/check_floorplan.tcl |
-| static IR drop | engine 2.0%, top 1.0% (3% per rail) | engine 0.068% (release candidate), top 0.063% (run H) | runs/release-candidate.rst, runs/closure-1.rst |
-| routing layers | engine Metal1 to Metal5, top to TopMetal1, no TopMetal2 | no TopMetal2 shape in either GDS (run H) | runs/closure-1.rst |
-| DRC and LVS | no violation, no waiver | engine: DRC 0 with the main and extra rules, LVS clean (release candidate); top: DRC 0 with the main rules (extra rules off, as at a release of over 10,000 cells), LVS clean (run H) | runs/release-candidate.rst, runs/closure-1.rst |
-| slew, capacitance, fanout | the library's limits | engine passes (release candidate); **miss** at the top in run H: 6 pins over 2.507 ns of slew (worst 2.558 ns) on the scan enable's net, and `scan_en` without a port buffer; fixed in the flow, not yet judged by sign-off | runs/closure-1.rst, runs/release-candidate.rst |
-| antennas | the kit's rule, no waiver | sign-off's antenna check passes (run H); stricter deck: 12 gates over 200, worst 200.1, none over 220 (run H) | runs/closure-1.rst |
+| static IR drop | engine 2.0%, top 1.0% (3% per rail) | engine 0.068%, top 0.078% | runs/release-candidate.rst |
+| routing layers | engine Metal1 to Metal5, top to TopMetal1, no TopMetal2 | no TopMetal2 shape in either GDS | runs/release-candidate.rst |
+| DRC and LVS | no violation, no waiver | engine: DRC 0 with the main and extra rules, LVS clean; top: DRC 0 with the main rules (extra rules off, as at a release of over 10,000 cells), LVS clean | runs/release-candidate.rst |
+| slew, capacitance, fanout | the library's limits | sign-off's electrical check passes at both levels | runs/release-candidate.rst |
+| antennas | the kit's rule, no waiver | sign-off's antenna check passes; stricter deck: 6 gates over 200, worst 206.5, none over 220 | runs/release-candidate.rst |
 | throughput | one frame per 1,024 cycles | 1,024 cycles per frame (bench `workload`) | runs/bench-1.rst |
 | gather rate | at least 1.1 samples per cycle | 1.70 on the workload, 1.30 at the worst geometry (bench); model worst case 1.32 | runs/gather-model.rst |
 | coordinate to sample latency | at most 9 cycles | 7 cycles from grant to interpolated sample on every granted sample of the top's twelve runs (RTL) | runs/bench-1.rst |
-| cells | about 17,000 per engine, 11,000 top, 79,000 placed | 51,006 per engine and 25,872 in the top, 229,896 placed in all (run H); the plan's corrected size | doc/plan.rst |
-| coverage | 90% of lines and branches | 99.3% of lines and 98.9% of branches (run H) | runs/closure-1.rst |
-| mutants | 26 of 30 and 14 of 20 | top 26 of 30 and 18 of 20 (run H), engine 29 of 30 and 18 of 20 (release candidate) | runs/mutants-1.rst, runs/release-candidate.rst |
-| port check: remap table | every memory and clock gate mapped | REMAP PASS on the final netlists of run H (18 memories, 239 clock gates) | runs/closure-1.rst |
-| port check: result streams | sky130 and IHP bit-identical | identical on all 12 runs on the final netlists of run H | runs/closure-1.rst |
+| cells | about 17,000 per engine, 11,000 top, 79,000 placed | 51,129 per engine and 25,766 in the top, 230,282 placed in all; the plan's corrected size | doc/plan.rst |
+| coverage | 90% of lines and branches | 99.3% of lines and 98.9% of branches | runs/release-candidate.rst |
+| mutants | 26 of 30 and 14 of 20 | top 26 of 30 and 18 of 20, engine 29 of 30 and 18 of 20 | runs/mutants-1.rst, runs/release-candidate.rst |
+| port check: remap table | every memory and clock gate mapped | REMAP PASS on the final netlists (18 memories, 239 clock gates) | runs/release-candidate.rst |
+| port check: result streams | sky130 and IHP bit-identical | identical on all 12 runs on the final netlists | runs/release-candidate.rst |
 
 The cell count is far above the requirements' estimate of 79,000 placed
 cells. IHP SG13G2 has no full-adder cell, so each of the DFT lanes' 12 x 11
@@ -94,36 +90,43 @@ Closed:
   without antenna diodes. The routed top entered the ECO at -0.48 ns
   where the clean build had entered at -1.38 ns, and its detailed routing
   took 50 min against 2 h 51 min (runs/closure-1.rst).
-- Flat timing reads sign-off's cell library and reference registers and
-  passes on run G (runs/flat-1.rst). The kit's revision 0.1.4 is slower
-  at every endpoint compared, by up to 0.32 ns (*Integration notes*,
-  Library revision).
+- The top's sign-off on the current flow: SIGNOFF PASS with 31 checks on
+  the release-candidate build, with every own check and both port checks
+  passing on the same build (runs/release-candidate.rst). Electrical now
+  passes, with a buffer at the `scan_en` pin.
+- Clock skew over both levels: `clk` 0.625 ns and `rd_clk` 0.348 ns at the
+  slow corner on the release-candidate build's final databases, where
+  run H read 0.810 and 1.002 ns (runs/clock-1.rst).
+- Flat timing reads sign-off's cell library and reference registers. It
+  passes on the release-candidate build with sign-off's worst figures
+  (+0.224 ns setup, +0.050 ns hold). The kit's revision 0.1.4 is slower
+  at every endpoint compared on run G, by up to 0.32 ns (*Integration
+  notes*, Library revision).
 - Hand-off views per corner and mode, read back by `make views-check`,
   which also compares both abstracts with the layout (runs/views-1.rst).
-- The kit's antenna deck in its stricter form on the top's GDS: run G
-  has ten gates up to a ratio of 210, none over 220 (runs/flat-1.rst).
-- Both port checks on the final netlists (runs/port-checks.rst).
+- The kit's antenna deck in its stricter form on the top's GDS: six gates
+  over 200, worst 206.5, none over 220 (release candidate).
+- Both port checks on the final netlists (runs/port-checks.rst,
+  runs/release-candidate.rst).
+- The ECO's slow rounds. Its buffering rounds put the antenna diodes back
+  inside incremental global routing, which then routed every diode net
+  again. The diodes now come off before it starts, and a replayed round
+  began detailed routing with 15 violations instead of about 9,000
+  (runs/release-candidate.rst).
 
-Open, each with its figure in `signoff/pending` where it has one:
+Open:
 
-- The top's sign-off on the current flow. Run H failed electrical on the
-  scan enable's net. The fix (a buffer at the `scan_en` pin, in
-  `flow/common/scan_stitch.tcl`) is in the release-candidate build, whose
-  database after ECO round 2 drives one load from the pin and has no slew
-  violation in the project's own check; sign-off has not judged it
-  (`signoff/pending`).
-- Clock skew over both levels on a final database (`signoff/pending`).
-  Run H read `clk` 0.810 ns and `rd_clk` 1.002 ns. Slow clock pins are now
-  taken over by copies of their drivers instead of buffers, the tree is
-  built and balanced on the layer RC, and the readout synchronizer stays
-  among its registers; the release-candidate build then read 0.629 and
-  0.349 ns after ECO round 2 (runs/clock-1.rst). The tree hook's balancing
-  of the engine pins still misjudges a buffer in front of an engine pin,
-  which the ECO then corrects over two rounds.
-- The release-candidate run did not finish. The top's ECO rounds took 28
-  to 54 minutes each against run H's 5 to 21, so `make signoff` needs
-  more than the 4 h 40 min it had. The release run has not been made.
-- The ECO still runs six rounds.
+- `make signoff` has not passed as one command from a clean checkout.
+  In the release-candidate run it was stopped at the top's sign-off, and
+  its last steps ran by hand on the same build. No release has been made.
+- Build time. The release-candidate run needed 4 h 39 min up to the top's
+  sign-off, and its remaining steps took about 1 h 20 min by hand, against
+  the aim of about 4 h.
+- The ECO still runs six rounds, and a round can need several rounds of
+  antenna repair.
+- The tree hook's balancing of the engine pins misjudges a buffer in front
+  of an engine pin, which the ECO then corrects over two rounds
+  (runs/clock-1.rst).
 - Top mutant 14 (the result FIFO stops one word earlier) changes only the
   timing at the result port and is not caught (runs/mutants-1.rst).
 - The latency is measured from the grant, not from the coordinate
