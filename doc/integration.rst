@@ -222,8 +222,7 @@ Clocks
 The chip's clock tree must deliver ``clk`` to the block's pin with its
 own insertion delay, and the block's tree takes it from there to every
 flop and SRAM clock pin of both levels. The figures are the flat clock
-check on the release-candidate build's final databases, from the pin to
-the sinks.
+check on release 1.0's final databases, from the pin to the sinks.
 
 .. list-table::
    :header-rows: 1
@@ -236,28 +235,30 @@ the sinks.
      - spread of latest (ns)
    * - ``clk``
      - slow 1.08 V 125 C
-     - 3.806
-     - 4.832
-     - 0.625
+     - 3.788
+     - 4.899
+     - 0.712
    * - ``clk``
      - fast 1.32 V -40 C
-     - 1.651
-     - 2.142
-     - 0.317
+     - 1.671
+     - 2.229
+     - 0.382
    * - ``rd_clk``
      - slow 1.08 V 125 C
-     - 1.803
-     - 2.341
-     - 0.348
+     - 1.761
+     - 2.316
+     - 0.369
    * - ``rd_clk``
      - fast 1.32 V -40 C
-     - 0.745
-     - 0.992
-     - 0.169
+     - 0.725
+     - 0.982
+     - 0.180
 
 The specification allows 5.1 ns of insertion and 0.7 ns of skew for
-``clk``. ``clk`` runs at 115 MHz and ``rd_clk`` at 62.5 MHz, and the two
-are asynchronous. In shift mode both run at 25 MHz.
+``clk``. Release 1.0 misses the skew by 12 ps at the slow corner, where
+the release-candidate build read 0.625 ns. ``clk`` runs at 115 MHz and
+``rd_clk`` at 62.5 MHz, and the two are asynchronous. In shift mode both
+run at 25 MHz.
 
 Port timing
 -----------
@@ -266,9 +267,9 @@ Every input is captured in a flip-flop and every output comes from one.
 Each budget counts from the mean clock arrival at the block's registers,
 and the constraints name one register near that mean as the reference.
 The SDC files of ``make views`` name it in each ``-reference_pin``. In
-the release-candidate build it was ``u_store.entry[15].power_first[17]``
-for ``clk`` and ``u_result_read.result_data[49]`` for ``rd_clk``. A new
-layout picks its own.
+release 1.0 it is ``u_store.entry[20].sum[2]`` for ``clk`` and
+``u_result_read.result_data[49]`` for ``rd_clk``. A new layout picks its
+own.
 
 .. list-table::
    :header-rows: 1
@@ -340,8 +341,8 @@ that are wider than 5 um and run side by side for over 50 um must keep
 5 um between them (TM2.bR).
 
 The static IR drop limit of 3% per rail is shared as 2.0% in the engines
-and 1.0% in the top. Sign-off on the release-candidate build read 0.068%
-in the engine and 0.078% in the top, fed at the top's straps. The chip's own drop to those
+and 1.0% in the top. Sign-off on release 1.0 read 0.068% in the engine
+and 0.071% in the top, fed at the top's straps. The chip's own drop to those
 straps is not part of the block's budget, so the chip must hold it within
 what remains of 3% at the block after the block's own drop.
 
@@ -388,7 +389,10 @@ engine output drives before global routing. Detailed routing then repairs
 the rest with the flow's diode insertion. Sign-off checks antennas with
 the kit's deck. ``make own-checks`` also runs the kit's deck in a stricter
 form that counts a driver joined only by a higher metal, which is how nets
-cross an engine's edge, on the top's GDS.
+cross an engine's edge, on the top's GDS. In release 1.0 that deck finds
+two gate shapes at a ratio of 275.6 (Metal3) inside ``u_engine_1`` near
+its clock pin, over the 220 that the project lets stand, and four more
+from 202.6 to 206.5. The chip team should treat the first two as open.
 
 Filler cells (sg13g2_fill_1, sg13g2_fill_2) fill the rows. No decap cells
 and no metal fill are inserted in the block.
@@ -399,8 +403,9 @@ Library revision
 Both levels are built, extracted and signed off on the flow scripts' copy
 of the IHP cell library, revision 0.1.3, which is also the source of the
 LEF, GDS and CDL views. The PDK's own Liberty is revision 0.1.4. We timed
-run G of the clean-checkout build flat over both levels on each revision, with the same netlists, the
-same extraction and port budgets referred as at sign-off:
+release 1.0 flat over both levels on each revision (``make
+flat-timing-kit``), with the same netlists, the same extraction and port
+budgets referred as at sign-off:
 
 .. list-table::
    :header-rows: 1
@@ -416,49 +421,49 @@ same extraction and port budgets referred as at sign-off:
    * - func
      - slow_1p08V_125C
      - setup
-     - +0.065
-     - -0.026
-     - -0.099
-     - -0.321
+     - +0.206
+     - -0.052
+     - -0.092
+     - -0.318
    * - func
      - slow_1p08V_125C
      - hold
-     - +0.093
-     - +0.039
-     - -0.056
-     - -0.121
+     - +0.144
+     - +0.089
+     - -0.054
+     - -0.101
    * - func
      - fast_1p32V_m40C
      - setup
-     - +2.727
-     - +2.678
-     - -0.055
-     - -0.200
+     - +2.766
+     - +2.719
+     - -0.058
+     - -0.194
    * - func
      - fast_1p32V_m40C
      - hold
-     - +0.051
-     - +0.011
-     - -0.035
-     - -0.066
+     - +0.050
+     - +0.013
+     - -0.033
+     - -0.063
    * - shift
      - slow_1p08V_125C
      - setup
-     - +12.551
-     - +12.481
-     - -0.081
-     - -0.228
+     - +11.939
+     - +11.747
+     - -0.061
+     - -0.206
    * - shift
      - fast_1p32V_m40C
      - hold
-     - +0.051
-     - +0.011
-     - -0.030
-     - -0.051
+     - +0.050
+     - +0.013
+     - -0.029
+     - -0.052
 
 Revision 0.1.4 is slower at every endpoint we compared, in setup and in
-hold. On it, five setup endpoints in the top miss at the slow corner in
-functional mode:
+hold. On it, five setup endpoints miss at the slow corner in functional
+mode, one in the top and one in each engine:
 
 .. list-table::
    :header-rows: 1
@@ -468,34 +473,22 @@ functional mode:
      - 0.1.3 (ns)
      - 0.1.4 (ns)
      - move (ns)
-   * - ``u_accumulator.square_cross[17]``
-     - +0.295
-     - -0.026
-     - -0.321
-   * - ``u_merger.sequence_number[14]``
-     - +0.258
-     - -0.008
-     - -0.266
-   * - ``u_accumulator.low_sum[30]``
-     - +0.182
-     - -0.008
-     - -0.190
-   * - ``u_store.res_ready[2]``
-     - +0.119
-     - -0.006
-     - -0.125
-   * - ``u_accumulator.low_sum[29]``
-     - +0.181
-     - -0.002
-     - -0.183
+   * - ``u_sum.u_macro/A_DIN[63]``
+     - +0.250
+     - -0.052
+     - -0.302
+   * - ``u_engine_N/u_coord_b.u_point_gate.u_cell/GATE``, each of the four
+     - +0.237
+     - -0.031
+     - -0.268
 
-Hold still passes on 0.1.4, at +0.011 ns at the fast corner (sum memory
-inputs and result FIFO entries). Inside the engines, the worst setup
-endpoint (a clock gate in ``u_coord_a``) drops from +0.364 to +0.135 ns.
-A move to revision 0.1.4 therefore needs new engine timing views and at
-least one more timing ECO round at the top before sign-off. Note that the
-0.1.4 figures use the engines' abstracts written on 0.1.3 to pick the port
-reference registers.
+Hold still passes on 0.1.4, at +0.013 ns at the fast corner (sum memory
+inputs and reorder store entries). A move to revision 0.1.4 therefore
+needs new engine timing views and at least one more timing ECO round at
+both levels before sign-off. Note that the 0.1.4 figures use the engines'
+abstracts written on 0.1.3 to pick the port reference registers. Run G
+of the clean-checkout build had shown the same kind of loss, up to
+0.321 ns.
 
 Checks not run
 --------------

@@ -78,3 +78,11 @@ release-candidate,ace_top,eco-replay,,,,,,,,"02:40 to 02:47 next session, in a c
 release-candidate,ace_top,signoff,0.224,0,0.050,0,0,564835,25766,"02:39 to 02:57 next session, by hand on the same build with --record: 29 checks pass; electrical failed only on its pending row, with nothing failing under it"
 release-candidate,ace_top,signoff,0.224,0,0.050,0,0,564835,25766,"02:59 to 03:21, same build, pending row removed, own output folder: SIGNOFF PASS, 31 checks; IR 0.078%; power 164.34 mW; port register skew 0.285 ns (clk) and 0.217 ns (rd_clk) in functional mode"
 release-candidate,ace_top,own-checks,0.224,,0.050,,,,,"02:57 to 03:43 by hand: OWN CHECKS PASS; flat clk skew 0.625 ns, insertion 4.832 ns, rd_clk skew 0.348 ns; strict antenna worst 206.5, none over 220; REMAP PASS; STREAMS IDENTICAL on all 12 runs; by hand to 03:59"
+release-1.0,ace_engine,signoff,0.189,0,0.068,0,0,814711,51129,"03:38 to 06:19; make signoff SIGNOFF_FLAGS=--record on a clean clone of eb96807 (engine built 02:55 to 03:38): SIGNOFF PASS, 29 checks; DRC with the extra rules 0 markers"
+release-1.0,ace_engine,release,0.189,0,0.068,0,0,814711,51129,"06:19 to 06:49, started by hand on the same build: signoff run --release: SIGNOFF PASS, 30 checks"
+release-1.0,ace_top,grt,-0.310,,0.050,0,,,,03:52; no overflow; repair left -0.310 ns at u_store.entry[11].u_gate GATE in the flow's view (release candidate +0.034); hold +0.050 after 134 buffers
+release-1.0,ace_top,eco,0.21,,0.05,,,,,"04:55 to 06:44; entered at -0.36 ns; six rounds changed 181, 69, 48, 62, 3 and 0 cells in about 26, 36, 15, 8, 6 and 5 min; first detailed routes began with 3386, 1035, 320 and 386 violations; round 2 entered at -1.97 ns (round 1's hold buffer on frame_valid with 0.296 pF unseen) and needed five antenna rounds"
+release-1.0,ace_top,signoff,0.206,0,0.050,0,0,566481,25860,"06:46 to 07:08 inside make signoff with --record: SIGNOFF PASS, 30 checks; IR 0.071%; power 164.62 mW; port register skew 0.357 ns (clk) and 0.235 ns (rd_clk) in functional mode"
+release-1.0,ace_top,release,0.206,0,0.050,0,0,566481,25860,"06:46 to 07:19, started by hand on the same build: signoff run --release: SIGNOFF PASS, 31 checks"
+release-1.0,ace_top,own-checks,0.206,,0.050,,,,,@OWNROW@
+release-1.0,ace_top,flat-kit,-0.052,-0.176,0.013,,,,,"07:38 to 07:46, by hand on the release build: make flat-timing-kit on the kit's revision 0.1.4: setup fails at 5 endpoints (u_sum.u_macro/A_DIN[63] -0.052 ns and one clock gate enable in each engine -0.031 ns); worst move -0.318 ns; a library-revision risk, not a sign-off item"

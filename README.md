@@ -11,47 +11,49 @@ out 64 bits wide on an asynchronous readout clock. Four hardened engine
 partitions (`ace_engine`, four 512 x 64 frame banks each) sit in a top
 (`ace_top`) with two 256 x 64 sum memories.
 
-![Routed top with its four engines](runs/release-candidate-ace_top.png)
+![Routed top with its four engines](runs/release-1.0-ace_top.png)
 
-**Status: not yet signed off as a whole.** The release-candidate run,
-`make signoff` from a clean clone of commit 264ca78 in an empty build
-folder, was stopped 30 s into the top's sign-off. Its remaining steps then
-ran by hand on the same build: the top gave SIGNOFF PASS (31 checks, with
-its electrical pending row removed), and the own checks and both port
-checks passed. The engine gave SIGNOFF PASS, and again with `--release`.
-Every part of `make signoff` has therefore passed on one build, but not as
-one command (runs/release-candidate.rst). No release run has been made.
+**Status: Release 1.0 (commit eb96807), not signed off.** `make signoff`
+ran once on a clean clone of the release commit in an empty build folder.
+The engine and the top each gave SIGNOFF PASS, and SIGNOFF PASS again with
+`--release`. The command failed on two own checks. The flat clock check read
+0.712 ns of `clk` skew over both levels at the slow corner, against the
+specification's 0.7 ns, and the stricter antenna deck found two gate shapes
+at a ratio of 275.6, over the 220 that may stand. @PORTS@ Both misses are
+listed in `signoff/pending` with their causes (runs/release-1.0.rst). The
+release-candidate build of the flow before it passed every check,
+0.625 ns of skew among them, but its last steps ran by hand
+(runs/release-candidate.rst).
 
 ## Targets
 
-Every figure comes from the release-candidate run, the clean-clone build
-of commit 264ca78, whose last steps ran by hand on the same build
-(runs/release-candidate.rst), unless the row names another run.
+Every figure comes from release 1.0, the run of `make signoff` on commit
+eb96807 (runs/release-1.0.rst), unless the row names another run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 115 MHz (8.695 ns) | setup slack at the slow corner: engine +0.189 ns, top +0.224 ns | runs/release-candidate.rst |
-| hold | no violation at the slow and fast corners | engine +0.068 ns, top +0.050 ns at the fast corner | runs/release-candidate.rst |
-| readout clock | 62.5 MHz, asynchronous | readout paths meet setup and hold; port register skew 0.217 ns | runs/release-candidate.rst |
-| scan shift | 25 MHz | shift mode meets setup and hold at both levels; flat shift setup +12.0 ns | runs/release-candidate.rst |
+| core clock | 115 MHz (8.695 ns) | setup slack at the slow corner: engine +0.189 ns, top +0.206 ns | runs/release-1.0.rst |
+| hold | no violation at the slow and fast corners | engine +0.068 ns, top +0.050 ns at the fast corner | runs/release-1.0.rst |
+| readout clock | 62.5 MHz, asynchronous | readout paths meet setup and hold; port register skew 0.235 ns | runs/release-1.0.rst |
+| scan shift | 25 MHz | shift mode meets setup and hold at both levels; flat shift setup +11.9 ns | runs/release-1.0.rst |
 | setup / hold uncertainty | 0.26 ns / 50 ps | in the SDC of both levels, judged by sign-off's sdc check | constraints/ |
-| port budgets | frame 3.9 ns, readout 6.4 ns, scan 40% of the shift period | constrained and sdc checks pass at both levels; port register skew at the top 0.285 ns (`clk`) and 0.217 ns (`rd_clk`) against 0.5 | runs/release-candidate.rst |
-| clock insertion delay | at most 5.1 ns over both levels | 4.832 ns at the slow corner (flat clock check) | runs/release-candidate.rst |
-| clock skew | at most 0.7 ns over both levels | `clk` 0.625 ns, `rd_clk` 0.348 ns at the slow corner (flat clock check) | runs/release-candidate.rst |
-| partition utilization | 53% | engine 54.6%, top's own area 54.4% (floorplan check) | runs/release-candidate.rst |
-| outline | about 3:2; goal at most 2,700,000 um2 engine, 12,270,000 um2 top | top 4,230.72 x 2,816.10 um (1.50:1, 11,914,131 um2), engine 1,924.32 x 1,360.80 um (2,618,615 um2); goals pass | runs/release-candidate.rst |
+| port budgets | frame 3.9 ns, readout 6.4 ns, scan 40% of the shift period | constrained and sdc checks pass at both levels; port register skew at the top 0.357 ns (`clk`) and 0.235 ns (`rd_clk`) against 0.5 | runs/release-1.0.rst |
+| clock insertion delay | at most 5.1 ns over both levels | 4.899 ns at the slow corner (flat clock check) | runs/release-1.0.rst |
+| clock skew | at most 0.7 ns over both levels | **miss**: `clk` 0.712 ns, `rd_clk` 0.369 ns at the slow corner (flat clock check); release candidate 0.625 and 0.348 ns | runs/release-1.0.rst, runs/release-candidate.rst |
+| partition utilization | 53% | engine 54.6%, top's own area 54.5% (floorplan check) | runs/release-1.0.rst |
+| outline | about 3:2; goal at most 2,700,000 um2 engine, 12,270,000 um2 top | top 4,230.72 x 2,816.10 um (1.50:1, 11,914,131 um2), engine 1,924.32 x 1,360.80 um (2,618,615 um2); goals pass | runs/release-1.0.rst |
 | channels between partitions | at most 50 um | 49.1 um (west and east middle channels) | scripts/check_floorplan.tcl |
-| static IR drop | engine 2.0%, top 1.0% (3% per rail) | engine 0.068%, top 0.078% | runs/release-candidate.rst |
-| routing layers | engine Metal1 to Metal5, top to TopMetal1, no TopMetal2 | no TopMetal2 shape in either GDS | runs/release-candidate.rst |
-| DRC and LVS | no violation, no waiver | engine: DRC 0 with the main and extra rules, LVS clean; top: DRC 0 with the main rules (extra rules off, as at a release of over 10,000 cells), LVS clean | runs/release-candidate.rst |
-| slew, capacitance, fanout | the library's limits | sign-off's electrical check passes at both levels | runs/release-candidate.rst |
-| antennas | the kit's rule, no waiver | sign-off's antenna check passes; stricter deck: 6 gates over 200, worst 206.5, none over 220 | runs/release-candidate.rst |
+| static IR drop | engine 2.0%, top 1.0% (3% per rail) | engine 0.068%, top 0.071% | runs/release-1.0.rst |
+| routing layers | engine Metal1 to Metal5, top to TopMetal1, no TopMetal2 | no TopMetal2 shape in either GDS | runs/release-1.0.rst |
+| DRC and LVS | no violation, no waiver | engine: DRC 0 with the main and extra rules, LVS clean; top: DRC 0 with the main rules (extra rules off, as at a release of over 10,000 cells), LVS clean | runs/release-1.0.rst |
+| slew, capacitance, fanout | the library's limits | sign-off's electrical check passes at both levels | runs/release-1.0.rst |
+| antennas | the kit's rule, no waiver | sign-off's antenna check passes; **miss** in the stricter deck: two gate shapes at 275.6 near `u_engine_1`'s clock pin, over 220, and 4 standing up to 206.5 (release candidate: none over 220) | runs/release-1.0.rst |
 | throughput | one frame per 1,024 cycles | 1,024 cycles per frame (bench `workload`) | runs/bench-1.rst |
 | gather rate | at least 1.1 samples per cycle | 1.70 on the workload, 1.30 at the worst geometry (bench); model worst case 1.32 | runs/gather-model.rst |
 | coordinate to sample latency | at most 9 cycles | 7 cycles from grant to interpolated sample on every granted sample of the top's twelve runs (RTL) | runs/bench-1.rst |
-| cells | about 17,000 per engine, 11,000 top, 79,000 placed | 51,129 per engine and 25,766 in the top, 230,282 placed in all; the plan's corrected size | doc/plan.rst |
-| coverage | 90% of lines and branches | 99.3% of lines and 98.9% of branches | runs/release-candidate.rst |
-| mutants | 26 of 30 and 14 of 20 | top 26 of 30 and 18 of 20, engine 29 of 30 and 18 of 20 | runs/mutants-1.rst, runs/release-candidate.rst |
+| cells | about 17,000 per engine, 11,000 top, 79,000 placed | 51,129 per engine and 25,860 in the top, 230,376 placed in all; the plan's corrected size | doc/plan.rst |
+| coverage | 90% of lines and branches | 99.3% of lines and 98.9% of branches | runs/release-1.0.rst |
+| mutants | 26 of 30 and 14 of 20 | top 26 of 30 and 18 of 20, engine 29 of 30 and 18 of 20 | runs/mutants-1.rst, runs/release-1.0.rst |
 | port check: remap table | every memory and clock gate mapped | REMAP PASS on the final netlists (18 memories, 239 clock gates) | runs/release-candidate.rst |
 | port check: result streams | sky130 and IHP bit-identical | identical on all 12 runs on the final netlists | runs/release-candidate.rst |
 
@@ -90,40 +92,53 @@ Closed:
   without antenna diodes. The routed top entered the ECO at -0.48 ns
   where the clean build had entered at -1.38 ns, and its detailed routing
   took 50 min against 2 h 51 min (runs/closure-1.rst).
-- The top's sign-off on the current flow: SIGNOFF PASS with 31 checks on
-  the release-candidate build, with every own check and both port checks
-  passing on the same build (runs/release-candidate.rst). Electrical now
-  passes, with a buffer at the `scan_en` pin.
-- Clock skew over both levels: `clk` 0.625 ns and `rd_clk` 0.348 ns at the
-  slow corner on the release-candidate build's final databases, where
-  run H read 0.810 and 1.002 ns (runs/clock-1.rst).
+- The top's sign-off: SIGNOFF PASS in release 1.0 with 30 checks, and
+  with 31 under `--release`. Electrical passes, with a buffer at the
+  `scan_en` pin (runs/release-1.0.rst).
 - Flat timing reads sign-off's cell library and reference registers. It
-  passes on the release-candidate build with sign-off's worst figures
-  (+0.224 ns setup, +0.050 ns hold). The kit's revision 0.1.4 is slower
-  at every endpoint compared on run G, by up to 0.32 ns (*Integration
-  notes*, Library revision).
+  passes in release 1.0 with sign-off's worst figures (+0.206 ns setup,
+  +0.050 ns hold). The kit's revision 0.1.4 is slower
+  at every endpoint compared in release 1.0, by up to 0.32 ns, and five
+  setup endpoints miss on it by up to 0.052 ns (*Integration notes*,
+  Library revision).
 - Hand-off views per corner and mode, read back by `make views-check`,
   which also compares both abstracts with the layout (runs/views-1.rst).
-- The kit's antenna deck in its stricter form on the top's GDS: six gates
-  over 200, worst 206.5, none over 220 (release candidate).
 - Both port checks on the final netlists (runs/port-checks.rst,
   runs/release-candidate.rst).
 - The ECO's slow rounds. Its buffering rounds put the antenna diodes back
   inside incremental global routing, which then routed every diode net
   again. The diodes now come off before it starts, and a replayed round
-  began detailed routing with 15 violations instead of about 9,000
-  (runs/release-candidate.rst).
+  began detailed routing with 15 violations instead of about 9,000. The
+  top's ECO took 1 h 49 min in release 1.0, against 2 h 51 min
+  (runs/release-candidate.rst, runs/release-1.0.rst).
 
 Open:
 
-- `make signoff` has not passed as one command from a clean checkout.
-  In the release-candidate run it was stopped at the top's sign-off, and
-  its last steps ran by hand on the same build. No release has been made.
-- Build time. The release-candidate run needed 4 h 39 min up to the top's
-  sign-off, and its remaining steps took about 1 h 20 min by hand, against
-  the aim of about 4 h.
-- The ECO still runs six rounds, and a round can need several rounds of
-  antenna repair.
+- Clock skew over both levels: release 1.0 read 0.712 ns for `clk` at the
+  slow corner, against 0.7 (`signoff/pending`). The earliest sink is an
+  SRAM clock pin in `u_engine_0`, 1.48 ns after the engine's pin. The
+  ECO's clock window aligns the engine pins only with each other, and
+  estimates each engine's earliest sink from a constant 1.59 ns after its
+  pin (`ACE_ECO_ENGINE_TREE`, from an old flat run), so its estimate read
+  0.656 ns. The window should hold the engines' earliest sinks inside it,
+  with the engine's tree taken from its own build. This is not yet done.
+- Antennas across the engine edge: in release 1.0 the stricter deck found
+  two gate shapes at a ratio of 275.6 about 10 um from `u_engine_1`'s clock pin,
+  over the 220 that may stand (`signoff/pending`). The ECO's clock window
+  drives that pin from a buffer of its own on a new net, and puts no diode
+  beside the engine pin, which is the likely cause. The release-candidate
+  build's worst was 206.5.
+- `make signoff` has not passed as one command. Release 1.0 failed on the
+  two own checks above. The release-candidate build passed every check, but
+  its last steps ran by hand.
+- Build time. Release 1.0's `make signoff` took @TOTAL@, against the aim
+  of about 4 h.
+- A hold buffer that an ECO round adds on a long net is timed without
+  its wire until the next round. In release 1.0 one on `frame_valid`
+  left -1.97 ns for the next round to repair.
+- The ECO still runs six rounds. In release 1.0 one round needed five
+  rounds of antenna repair, the most that the script allows before it
+  stops with an error.
 - The tree hook's balancing of the engine pins misjudges a buffer in front
   of an engine pin, which the ECO then corrects over two rounds
   (runs/clock-1.rst).
