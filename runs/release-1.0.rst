@@ -3,7 +3,7 @@ Release 1.0
 
 Release 1.0 is commit eb96807. ``make signoff SIGNOFF_FLAGS=--record`` ran
 once, as one command, on a clean clone in an empty build folder, from
-02:55:21 to @END@. The clone was made at commit a3e97b3 and moved to
+02:55:21 to 08:11:07. The clone was made at commit a3e97b3 and moved to
 eb96807 at 02:59, while the engine was in synthesis and before any step
 had read the one file that differs (signoff/pending). ``signoff run
 --release`` then ran at both levels on the same build, each started by
@@ -24,9 +24,9 @@ hand with an output folder of its own.
    * - ``port-remap-final``
      - REMAP PASS
    * - ``port-compare-final``
-     - @COMPARE@
+     - STREAMS IDENTICAL on all 12 runs
    * - ``make signoff``
-     - @MAKE@
+     - failed: own-checks (exit 2 after 5 h 16 min)
    * - engine ``signoff run --release``
      - SIGNOFF PASS, 30 checks
    * - top ``signoff run --release``
@@ -98,16 +98,18 @@ ends.
      - 46
    * - both port checks
      - 07:55
-     - @END@
-     - @PORTMIN@
+     - 08:11
+     - 16
      - 16
 
-The whole command took @TOTAL@. Up to the views it took 3 h 51 min, where
+The whole command took 5 h 16 min (18,946 s). Up to the views it took 3 h 51 min, where
 the release-candidate run took 4 h 39 min. Other jobs shared the machine
 for part of it: the release-candidate build's sign-off, own checks and
-port checks until 03:59, a CI run from 03:29 to 03:41 and another from
-07:09, and the two ``--release`` runs from 06:19. The engine's build and
-sign-off took longer than in the release-candidate run for that reason.
+port checks until 03:59, CI runs from 03:29 to 03:41, from 07:09 to 07:22
+and from 08:03, the two ``--release`` runs from 06:19 to 07:19 and
+``make flat-timing-kit`` from 07:38 to 07:46. That is the most likely
+reason why the engine's build and sign-off took longer than in the
+release-candidate run.
 
 ECO rounds
 ----------
@@ -284,8 +286,8 @@ Top
 The mutant survivors are the same six as before (top 3, 12, 14, 26, 95 and
 108). runs/signoff.csv holds both levels' figures from this run.
 
-Own checks and port checks
---------------------------
+Own checks
+----------
 
 ``make own-checks``, inside the command:
 
@@ -326,18 +328,19 @@ The flat clock check failed on ``clk`` skew at the slow corner by 12 ps:
 The latest sinks are the merger's and the reorder store's registers
 (``u_store.engine_valid[1]`` at 4.899 ns). The earliest late arrival is
 ``u_engine_0/u_bank_1.u_macro/A_CLK`` at 4.187 ns, and each engine's
-earliest sink lies 4.187 to 4.224 ns, where the top's own earliest is
-4.243 ns. The ECO's last round read the engine pins at 2.669 to 2.706 ns and the
-top's sinks at 4.243 to 4.899 ns. Its clock window aligns the engine pins
-with each other, and otherwise puts buffers only in front of the top's
-clock gates and SRAM clock pins. It estimates each engine's earliest sink from a
-constant 1.59 ns after the pin (``ACE_ECO_ENGINE_TREE``, set from an old
-flat run), so it expected 0.656 ns of skew. In this build the earliest
-engine sink is 1.48 ns after ``u_engine_0``'s pin. The release-candidate
-build, with the same constant, read 0.625 ns: its latest sink was
-0.067 ns earlier and its earliest 0.021 ns later. The fix, a window that
-holds the engines' earliest sinks inside it with the engine's tree taken
-from the engine's own build, was not made in this session.
+earliest sink lies between 4.187 and 4.224 ns, where the top's own
+earliest is 4.243 ns. The ECO's last round read the engine pins at 2.669
+to 2.706 ns and the top's sinks at 4.243 to 4.899 ns. Its clock window
+aligns the engine pins with each other, and otherwise puts buffers only
+in front of the top's clock gates and SRAM clock pins. It estimates each
+engine's earliest sink from a constant 1.59 ns after the pin
+(``ACE_ECO_ENGINE_TREE``, set from an old flat run), so it expected
+0.656 ns of skew. In this build the earliest engine sink is 1.48 ns after
+``u_engine_0``'s pin. The release-candidate build, with the same
+constant, read 0.625 ns: its latest sink was 0.067 ns earlier and its
+earliest 0.021 ns later. The fix, a window that holds the engines'
+earliest sinks inside it with the engine's tree taken from the engine's
+own build, has not been made.
 
 The stricter antenna deck found two gate shapes over the 220 that may
 stand:
@@ -357,7 +360,17 @@ anew, since the engine's abstract carries no antenna values. That is the
 likely cause. It was not traced to the shapes. The release-candidate
 build, whose ECO also buffered engine pins, had no gate over 220.
 
-@PORTS@
+Port checks
+-----------
+
+``make port-remap-final`` found the 36 sky130 memories and 239 clock gates
+of the reference netlist and the 18 IHP memories and 239 clock gates of
+the final netlists in the remap table (REMAP PASS). ``make
+port-compare-final`` ran the bench's twelve runs on the reference netlist
+and on the final netlists of both levels, and every result stream was
+identical (STREAMS IDENTICAL, 1,030 words in the workload run).
+
+The command ended with ``make signoff: failed: own-checks``.
 
 Library revision
 ----------------

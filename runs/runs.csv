@@ -84,5 +84,5 @@ release-1.0,ace_top,grt,-0.310,,0.050,0,,,,03:52; no overflow; repair left -0.31
 release-1.0,ace_top,eco,0.21,,0.05,,,,,"04:55 to 06:44; entered at -0.36 ns; six rounds changed 181, 69, 48, 62, 3 and 0 cells in about 26, 36, 15, 8, 6 and 5 min; first detailed routes began with 3386, 1035, 320 and 386 violations; round 2 entered at -1.97 ns (round 1's hold buffer on frame_valid with 0.296 pF unseen) and needed five antenna rounds"
 release-1.0,ace_top,signoff,0.206,0,0.050,0,0,566481,25860,"06:46 to 07:08 inside make signoff with --record: SIGNOFF PASS, 30 checks; IR 0.071%; power 164.62 mW; port register skew 0.357 ns (clk) and 0.235 ns (rd_clk) in functional mode"
 release-1.0,ace_top,release,0.206,0,0.050,0,0,566481,25860,"06:46 to 07:19, started by hand on the same build: signoff run --release: SIGNOFF PASS, 31 checks"
-release-1.0,ace_top,own-checks,0.206,,0.050,,,,,@OWNROW@
+release-1.0,ace_top,own-checks,0.206,,0.050,,,,,"07:08 to 07:55 inside make signoff: OWN CHECKS FAIL on clock-tree-check (clk skew 0.712 ns against 0.7 at the slow corner, insertion 4.899 ns; rd_clk 0.369 ns) and antenna-strict-top (2 gate shapes at 275.6 near u_engine_1's clk pin); flat timing, views, scan shift, four-state, floorplan and TopMetal2 pass; REMAP PASS; STREAMS IDENTICAL on all 12 runs (to 08:11); make signoff failed: own-checks after 18,946 s"
 release-1.0,ace_top,flat-kit,-0.052,-0.176,0.013,,,,,"07:38 to 07:46, by hand on the release build: make flat-timing-kit on the kit's revision 0.1.4: setup fails at 5 endpoints (u_sum.u_macro/A_DIN[63] -0.052 ns and one clock gate enable in each engine -0.031 ns); worst move -0.318 ns; a library-revision risk, not a sign-off item"

@@ -15,15 +15,15 @@ partitions (`ace_engine`, four 512 x 64 frame banks each) sit in a top
 
 **Status: Release 1.0 (commit eb96807), not signed off.** `make signoff`
 ran once on a clean clone of the release commit in an empty build folder.
-The engine and the top each gave SIGNOFF PASS, and SIGNOFF PASS again with
-`--release`. The command failed on two own checks. The flat clock check read
-0.712 ns of `clk` skew over both levels at the slow corner, against the
-specification's 0.7 ns, and the stricter antenna deck found two gate shapes
-at a ratio of 275.6, over the 220 that may stand. @PORTS@ Both misses are
-listed in `signoff/pending` with their causes (runs/release-1.0.rst). The
-release-candidate build of the flow before it passed every check,
-0.625 ns of skew among them, but its last steps ran by hand
-(runs/release-candidate.rst).
+The engine and the top each gave SIGNOFF PASS, and SIGNOFF PASS again
+with `--release`. Both port checks passed. The command failed on two own
+checks. The flat clock check read 0.712 ns of `clk` skew over both levels
+at the slow corner, against the specification's 0.7 ns, and the stricter
+antenna deck found two gate shapes at a ratio of 275.6, over the 220 that
+may stand. Both misses are listed in `signoff/pending` with their causes
+(runs/release-1.0.rst). The release-candidate build of the flow before
+it passed every check, 0.625 ns of skew among them, but its last steps
+ran by hand (runs/release-candidate.rst).
 
 ## Targets
 
@@ -54,8 +54,8 @@ eb96807 (runs/release-1.0.rst), unless the row names another run.
 | cells | about 17,000 per engine, 11,000 top, 79,000 placed | 51,129 per engine and 25,860 in the top, 230,376 placed in all; the plan's corrected size | doc/plan.rst |
 | coverage | 90% of lines and branches | 99.3% of lines and 98.9% of branches | runs/release-1.0.rst |
 | mutants | 26 of 30 and 14 of 20 | top 26 of 30 and 18 of 20, engine 29 of 30 and 18 of 20 | runs/mutants-1.rst, runs/release-1.0.rst |
-| port check: remap table | every memory and clock gate mapped | REMAP PASS on the final netlists (18 memories, 239 clock gates) | runs/release-candidate.rst |
-| port check: result streams | sky130 and IHP bit-identical | identical on all 12 runs on the final netlists | runs/release-candidate.rst |
+| port check: remap table | every memory and clock gate mapped | REMAP PASS on the final netlists (18 memories, 239 clock gates) | runs/release-1.0.rst |
+| port check: result streams | sky130 and IHP bit-identical | identical on all 12 runs on the final netlists | runs/release-1.0.rst |
 
 The cell count is far above the requirements' estimate of 79,000 placed
 cells. IHP SG13G2 has no full-adder cell, so each of the DFT lanes' 12 x 11
@@ -131,7 +131,7 @@ Open:
 - `make signoff` has not passed as one command. Release 1.0 failed on the
   two own checks above. The release-candidate build passed every check, but
   its last steps ran by hand.
-- Build time. Release 1.0's `make signoff` took @TOTAL@, against the aim
+- Build time. Release 1.0's `make signoff` took 5 h 16 min, against the aim
   of about 4 h.
 - A hold buffer that an ECO round adds on a long net is timed without
   its wire until the next round. In release 1.0 one on `frame_valid`
