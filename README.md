@@ -103,8 +103,8 @@ Closed:
   Library revision).
 - Hand-off views per corner and mode, read back by `make views-check`,
   which also compares both abstracts with the layout (runs/views-1.rst).
-- Both port checks on the final netlists (runs/port-checks.rst,
-  runs/release-candidate.rst).
+- Both port checks on the final netlists of release 1.0
+  (runs/port-checks.rst, runs/release-1.0.rst).
 - The ECO's slow rounds. Its buffering rounds put the antenna diodes back
   inside incremental global routing, which then routed every diode net
   again. The diodes now come off before it starts, and a replayed round
