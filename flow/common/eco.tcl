@@ -87,7 +87,7 @@ foreach inst [$block getInsts] {
 # of nets that the round does not route again go back after it ends: taken
 # off and put back inside it, they marked all 1,236 diode nets of the top
 # as changed, and detailed routing of a round that rerouted 11 nets began
-# with 9,102 violations and took 45 minutes (the release-candidate build's
+# with 9,102 violations and took 36 minutes (the release-candidate build's
 # round 4; its round 5, which took no diode off, began with 29 and took 7).
 # Taken off before it starts, a round of the same kind on that build's
 # final database began with 15 violations and took 7 minutes.
