@@ -51,7 +51,7 @@ eb96807 (runs/release-1.0.rst), unless the row names another run.
 | throughput | one frame per 1,024 cycles | 1,024 cycles per frame (bench `workload`) | runs/bench-1.rst |
 | gather rate | at least 1.1 samples per cycle | 1.70 on the workload, 1.30 at the worst geometry (bench); model worst case 1.32 | runs/gather-model.rst |
 | coordinate to sample latency | at most 9 cycles | 7 cycles from grant to interpolated sample on every granted sample of the top's twelve runs (RTL) | runs/bench-1.rst |
-| cells | about 17,000 per engine, 11,000 top, 79,000 placed | 51,129 per engine and 25,860 in the top, 230,376 placed in all; the plan's corrected size | doc/plan.rst |
+| cells | about 17,000 per engine, 11,000 top, 79,000 placed | 51,129 per engine and 25,860 in the top, 230,376 placed in all; the plan's corrected size | runs/release-1.0.rst, doc/plan.rst |
 | coverage | 90% of lines and branches | 99.3% of lines and 98.9% of branches | runs/release-1.0.rst |
 | mutants | 26 of 30 and 14 of 20 | top 26 of 30 and 18 of 20, engine 29 of 30 and 18 of 20 | runs/mutants-1.rst, runs/release-1.0.rst |
 | port check: remap table | every memory and clock gate mapped | REMAP PASS on the final netlists (18 memories, 239 clock gates) | runs/release-1.0.rst |
