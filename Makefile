@@ -77,11 +77,13 @@ check-floorplan-final:
 	done; \
 	exit $$status
 
+OWN_CHECKS ?= check-floorplan-final scan-shift four-state-engine four-state-top \
+              flat-timing clock-tree-check tm2-spacing-engine tm2-spacing-top views-check \
+              antenna-strict-top
+
 own-checks:
 	@failed=""; \
-	for target in check-floorplan-final scan-shift four-state-engine four-state-top \
-	              flat-timing clock-tree-check tm2-spacing-engine tm2-spacing-top views-check \
-	              antenna-strict-top; do \
+	for target in $(OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "OWN CHECKS FAIL:$$failed"; exit 1; fi; \
@@ -126,7 +128,9 @@ views-from-final:
 # checks and both port checks on the final netlists. The engine's sign-off,
 # most of it the kit's extra DRC rules, runs while the top is built, and the
 # top's sign-off waits for it so that the two DRC runs never share the cores.
-# Runs take hours, outside CI.
+# The strict antenna deck (about half an hour) and the port checks read only
+# the hand-off views, so they run beside the top's sign-off. Runs take
+# hours, outside CI.
 # SIGNOFF_FLAGS=--record writes both levels' figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=
 
@@ -142,11 +146,21 @@ signoff:
 	tail -n 1 build/logs/signoff_ace_engine.log; \
 	tail -n 1 build/logs/signoff_ace_engine.log | grep -q 'SIGNOFF PASS' || failed="$$failed ace_engine"; \
 	if [ $$views = pass ]; then \
+	    $(MAKE) --no-print-directory antenna-strict-top >build/logs/antenna_strict_top.log 2>&1 & \
+	    antenna=$$!; \
+	    ( status=0; \
+	      $(MAKE) --no-print-directory port-remap-final || { echo "port check failed: port-remap-final"; status=1; }; \
+	      $(MAKE) --no-print-directory port-compare-final || { echo "port check failed: port-compare-final"; status=1; }; \
+	      exit $$status ) >build/logs/port_checks.log 2>&1 & \
+	    ports=$$!; \
 	    signoff run signoff/ace_top.toml -j 8 $(SIGNOFF_FLAGS) 2>&1 | tee build/logs/signoff_ace_top.log; \
 	    tail -n 1 build/logs/signoff_ace_top.log | grep -q 'SIGNOFF PASS' || failed="$$failed ace_top"; \
-	    $(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
-	    $(MAKE) --no-print-directory port-remap-final || failed="$$failed port-remap-final"; \
-	    $(MAKE) --no-print-directory port-compare-final || failed="$$failed port-compare-final"; \
+	    $(MAKE) --no-print-directory own-checks OWN_CHECKS="$(filter-out antenna-strict-top,$(OWN_CHECKS))" \
+	        || failed="$$failed own-checks"; \
+	    wait $$antenna || failed="$$failed antenna-strict-top"; \
+	    tail -n 2 build/logs/antenna_strict_top.log; \
+	    wait $$ports || failed="$$failed port-checks"; \
+	    grep -h "REMAP\|STREAMS\|port check failed" build/logs/port_checks.log | tail -n 4; \
 	fi; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every level and check passed"

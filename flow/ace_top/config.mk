@@ -162,8 +162,14 @@ export ACE_ECO_EXTRACTION_FIRST = 1
 export ACE_ECO_DRIVER_SIZING = 1
 export ACE_ECO_BLOCK_INPUT_SLEW = 0.6
 # The rounds that add cells aim every clock sink of both levels at a window
-# of 0.6 ns, against the specification's 0.7. The engine's tree from its pin
-# at the slow corner is 1.59 to 2.06 ns, from u_engine_1's and u_engine_3's
-# pins in the third pass's flat timing.
+# of 0.6 ns, against the specification's 0.7. The engines' trees are read
+# from flat timing of each round, on the libraries that the flat timing
+# check reads, with the engine's netlist and slow parasitics.
 export ACE_ECO_CLOCK_WINDOW = 0.6
-export ACE_ECO_ENGINE_TREE = 1.59 2.06
+ACE_ECO_FLAT_LIB_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+export ACE_ECO_FLAT_LIBS = $(ACE_ECO_FLAT_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib \
+                           $(ACE_ECO_FLAT_LIB_DIR)/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
+                           $(ACE_ECO_FLAT_LIB_DIR)/$(SUM)_slow_1p08V_125C.lib
+export ACE_ECO_FLAT_REVISION = 0.1.3
+export ACE_ECO_ENGINE_NETLIST = $(ENGINE_DIR)/final.v
+export ACE_ECO_ENGINE_SPEF = $(ENGINE_DIR)/ace_engine_slow.spef

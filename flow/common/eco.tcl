@@ -142,15 +142,13 @@ global_route -start_incremental
 # engines' clock pins came out 0.31 ns apart and the top's configuration
 # registers 0.71 ns before its accumulator, so the clock check over both
 # levels read 0.80 ns of skew against 0.7. In each round that adds cells,
-# each engine pin gets buffers up to the latest one, and each of the top's
+# each engine pin gets buffers up to the latest one, and further buffers
+# where its earliest sink would start before the window. Each of the top's
 # gated branches and SRAM clock pins that starts before the window gets
 # buffers in front of it. Each round corrects the one before on its
 # extraction, which includes the buffers that it added at slow register
 # clock pins and the load that it took off the nets above the engine pins.
-# The window ends at the latest sink, top or engine, and the engine's own
-# tree from its pin (ACE_ECO_ENGINE_TREE) comes from flat timing, because
-# its view is written from the nominal extraction behind an ideal clock
-# driver.
+# The window ends at the latest sink, top or engine.
 set clock_window [eco_setting ACE_ECO_CLOCK_WINDOW 0]
 
 proc clock_arrival {name} {
@@ -231,10 +229,70 @@ proc insert_clock_buffers {block iterm master count tag} {
     }
     $iterm disconnect
     $iterm connect $input
+
+    # The engine's abstract hides the gate behind its clock pin, so the new
+    # net gets a diode beside the pin, as engine_diodes.tcl gave the first.
+    # In release 1.0, where it had none, the kit's strict antenna deck read
+    # a ratio of 275.6 on Metal3 inside u_engine_1 beside such a pin.
+    if {[is_engine_pin $iterm]} {
+        set index 0
+        while {[$block findInst clock_window_${tag}_diode_$index] ne "NULL"} {
+            incr index
+        }
+        set diode [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_antennanp] clock_window_${tag}_diode_$index]
+        $diode setLocation [$box xMin] [$box yMin]
+        $diode setPlacementStatus PLACED
+        [$diode findITerm A] connect $input
+    }
+}
+
+# The engines' views are timed behind an ideal clock driver, and the tree
+# below an engine's pin depends on the slew there. Release 1.0 estimated it
+# from one constant, 1.59 ns to the earliest sink, where its flat timing
+# read 1.48 ns below u_engine_0's pin, and missed the skew limit by 12 ps.
+# Each round therefore times its own extraction flat at the slow corner,
+# with the engines' netlists and parasitics, in the session of the flat
+# timing check, and reads the earliest and latest sink of each engine.
+proc engine_sink_arrivals {} {
+    set dir $::env(RESULTS_DIR)/6_0_clock_flat
+    file delete -force $dir
+    file mkdir $dir
+    write_verilog $dir/top.v
+    write_sdc -no_timestamp -digits 6 $dir/reference.sdc
+    foreach {name value} [list \
+        FLAT_MODE func FLAT_CORNER slow FLAT_LIBS $::env(ACE_ECO_FLAT_LIBS) \
+        FLAT_CELL_REVISION $::env(ACE_ECO_FLAT_REVISION) FLAT_TOP_NETLIST $dir/top.v \
+        FLAT_ENGINE_NETLIST $::env(ACE_ECO_ENGINE_NETLIST) FLAT_TOP_SPEF $::env(RESULTS_DIR)/6_0_source_slow.spef \
+        FLAT_ENGINE_SPEF $::env(ACE_ECO_ENGINE_SPEF) FLAT_CAP_SCALE 1.12 FLAT_REFERENCE_SDC $dir/reference.sdc \
+        FLAT_THREADS $::env(NUM_CORES) FLAT_SESSION_DIR $dir FLAT_PATH_COUNT 1 FLAT_ENDPOINT_COUNT 1] {
+        set ::env($name) $value
+    }
+    if {[catch {exec sta -no_init -exit $::env(ACE_FLOW)/../scripts/flat_timing.tcl >& $dir/session.log}]
+        || ![file readable $dir/clock_arrivals.tsv]} {
+        utl::error FLW 970 "Flat timing of the engines' clock trees stopped, see $dir/session.log"
+    }
+
+    set sinks [dict create]
+    set reader [open $dir/clock_arrivals.tsv]
+    gets $reader
+    while {[gets $reader line] >= 0} {
+        lassign [split $line \t] mode corner clock pin level cell early late
+        if {$clock ne "clk" || $level eq "top"} continue
+        if {![string is double -strict $late]} {
+            utl::error FLW 971 "No clock arrival at $pin in $dir/clock_arrivals.tsv"
+        }
+        if {![dict exists $sinks $level]} {
+            dict set sinks $level [list $late $late]
+        }
+        lassign [dict get $sinks $level] first last
+        dict set sinks $level [list [expr {min($first, $late)}] [expr {max($last, $late)}]]
+    }
+    close $reader
+    return $sinks
 }
 
 if {$clock_window > 0} {
-    lassign $::env(ACE_ECO_ENGINE_TREE) tree_min tree_max
+    set engine_sinks [engine_sink_arrivals]
     set window_master [[ord::get_db] findMaster sg13g2_buf_8]
 
     # Delay of one buffer in the tree builder's delay chains
@@ -257,21 +315,42 @@ if {$clock_window > 0} {
             dict set top_sinks [iterm_name $iterm] [clock_arrival [iterm_name $iterm]]
         }
     }
+    set engines [lsort -command {apply {{a b} {string compare [[$a getInst] getName] [[$b getInst] getName]}}} $engines]
     set top_arrivals [dict values $top_sinks]
     set engine_arrivals [lmap iterm $engines {block_clock_arrival [iterm_name $iterm]}]
     set latest_engine [tcl::mathfunc::max {*}$engine_arrivals]
-    set window_end [expr {max($latest_engine + $tree_max, [tcl::mathfunc::max {*}$top_arrivals])}]
-    set window_start [expr {$window_end - $clock_window}]
-    utl::info FLW 951 [format "Clock window: engine pins %s ns, top sinks %.3f to %.3f ns, %d buffers of %.3f ns" \
-        [lmap time $engine_arrivals {format %.3f $time}] [tcl::mathfunc::min {*}$top_arrivals] \
-        [tcl::mathfunc::max {*}$top_arrivals] [llength $delays] $unit]
 
-    # Later rounds only report the window
+    # Each engine's tree from its pin
+    set trees {}
+    foreach iterm $engines arrival $engine_arrivals {
+        set name [[$iterm getInst] getName]
+        if {![dict exists $engine_sinks $name]} {
+            utl::error FLW 972 "Flat timing found no clock sink inside $name"
+        }
+        lassign [dict get $engine_sinks $name] first last
+        lappend trees [list [expr {$first - $arrival}] [expr {$last - $arrival}]]
+    }
+    set window_end [tcl::mathfunc::max {*}$top_arrivals]
+    foreach arrival $engine_arrivals tree $trees {
+        set window_end [expr {max($window_end, $arrival + [lindex $tree 1])}]
+    }
+    set window_start [expr {$window_end - $clock_window}]
+    utl::info FLW 951 [format "Clock window: engine pins %s ns (by name), trees %s ns, top sinks %.3f to %.3f ns, %d buffers of %.3f ns" \
+        [lmap time $engine_arrivals {format %.3f $time}] [lmap tree $trees {format %.3f-%.3f {*}$tree}] \
+        [tcl::mathfunc::min {*}$top_arrivals] [tcl::mathfunc::max {*}$top_arrivals] [llength $delays] $unit]
+
+    # Later rounds only report the window. An engine whose earliest sink
+    # would start before the window gets more buffers than the latest pin
+    # asks for, as long as its latest sink stays inside.
     set insert [expr {$round <= $buffer_rounds}]
     set engine_buffers 0
     set engine_pins {}
-    foreach iterm $engines arrival $engine_arrivals {
-        set count [expr {$insert ? int(round(($latest_engine - $arrival) / $unit)) : 0}]
+    foreach iterm $engines arrival $engine_arrivals tree $trees {
+        lassign $tree tree_min tree_max
+        set count [expr {int(round(($latest_engine - $arrival) / $unit))}]
+        set count [expr {max($count, int(ceil(($window_start - $arrival - $tree_min) / $unit)))}]
+        set count [expr {min($count, int(floor(($window_end - $arrival - $tree_max) / $unit)))}]
+        set count [expr {$insert ? max($count, 0) : 0}]
         if {$count > 0} {
             insert_clock_buffers $block $iterm $window_master $count [[$iterm getInst] getName]
             incr engine_buffers $count
@@ -324,8 +403,12 @@ if {$clock_window > 0} {
 
     # The estimate for the next extraction
     set top_arrivals [dict values $top_sinks]
-    set earliest [expr {min([tcl::mathfunc::min {*}$engine_pins] + $tree_min, [tcl::mathfunc::min {*}$top_arrivals])}]
-    set latest [expr {max([tcl::mathfunc::max {*}$engine_pins] + $tree_max, [tcl::mathfunc::max {*}$top_arrivals])}]
+    set earliest [tcl::mathfunc::min {*}$top_arrivals]
+    set latest [tcl::mathfunc::max {*}$top_arrivals]
+    foreach pin $engine_pins tree $trees {
+        set earliest [expr {min($earliest, $pin + [lindex $tree 0])}]
+        set latest [expr {max($latest, $pin + [lindex $tree 1])}]
+    }
     utl::info FLW 953 [format "Expected engine pins %s ns, sinks %.3f to %.3f ns, skew %.3f ns" \
         [lmap time $engine_pins {format %.3f $time}] $earliest $latest [expr {$latest - $earliest}]]
 }
