@@ -351,14 +351,11 @@ stand:
    OVER Ant.b_Metal3 ratio 275.6 against 200 at (2309.635, 1798.260) in ace_top
    STANDS Ant.b_Metal2 ratio 206.5 against 200 at (221.360, 1173.062) in ace_engine
 
-Both lie inside ``u_engine_1``, about 10 um from its ``clk`` pin. The
-ECO's clock window put ``clock_window_u_engine_1_0`` (sg13g2_buf_8, at
-2272.8, 1795.5) in front of that pin, on a net of its own. The diode that
-the flow places beside each engine input before global routing stays on
-the old net, and the ECO adds none beside an engine pin that it connects
-anew, since the engine's abstract carries no antenna values. That is the
-likely cause. It was not traced to the shapes. The release-candidate
-build, whose ECO also buffered engine pins, had no gate over 220.
+Both lie inside ``u_engine_1``. This record first put them about 10 um
+from its ``clk`` pin and named the ECO's clock window buffer as the likely
+cause. They are in fact the input buffer of ``load_data[104]``, whose
+diode the top joined only through Metal4, and the ECO played no part
+(antenna-2.rst).
 
 Port checks
 -----------

@@ -230,10 +230,8 @@ proc insert_clock_buffers {block iterm master count tag} {
     $iterm disconnect
     $iterm connect $input
 
-    # The engine's abstract hides the gate behind its clock pin, so the new
-    # net gets a diode beside the pin, as engine_diodes.tcl gave the first.
-    # In release 1.0, where it had none, the kit's strict antenna deck read
-    # a ratio of 275.6 on Metal3 inside u_engine_1 beside such a pin.
+    # The new net gets a diode beside the engine pin, as engine_diodes.tcl
+    # gives every engine input before routing.
     if {[is_engine_pin $iterm]} {
         set index 0
         while {[$block findInst clock_window_${tag}_diode_$index] ne "NULL"} {

@@ -123,12 +123,13 @@ Open:
   window. A replayed round on the release 1.0 database expects 0.656 ns.
   No full build has measured it yet.
 - Antennas across the engine edge: in release 1.0 the stricter deck found
-  two gate shapes at a ratio of 275.6 about 10 um from `u_engine_1`'s clock
-  pin, over the 220 that may stand (`signoff/pending`). The ECO's clock
-  window drove that pin from a buffer of its own on a new net with no
-  diode beside the pin, which is the likely cause. The ECO now puts a
-  diode beside each engine pin that it connects anew. No full build has
-  measured it yet.
+  two gate shapes at a ratio of 275.6, over the 220 that may stand
+  (`signoff/pending`). They are the input buffer of `load_data[104]` inside
+  `u_engine_1`. The top joined that pin's diode only through Metal4, and
+  the top's antenna check could not see the gate, because the engine's
+  abstract carried no antenna data. The abstract now gives each input pin
+  the gate area behind it (runs/antenna-2.rst). No full build has measured
+  it yet.
 - `make signoff` has not passed as one command. Release 1.0 failed on the
   two own checks above. The release-candidate build passed every check, but
   its last steps ran by hand.
