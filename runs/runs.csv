@@ -86,3 +86,5 @@ release-1.0,ace_top,signoff,0.206,0,0.050,0,0,566481,25860,"06:46 to 07:08 insid
 release-1.0,ace_top,release,0.206,0,0.050,0,0,566481,25860,"06:46 to 07:19, started by hand on the same build: signoff run --release: SIGNOFF PASS, 31 checks"
 release-1.0,ace_top,own-checks,0.206,,0.050,,,,,"07:08 to 07:55 inside make signoff: OWN CHECKS FAIL on clock-tree-check (clk skew 0.712 ns against 0.7 at the slow corner, insertion 4.899 ns; rd_clk 0.369 ns) and antenna-strict-top (2 gate shapes at 275.6 near u_engine_1's clk pin); flat timing, views, scan shift, four-state, floorplan and TopMetal2 pass; REMAP PASS; STREAMS IDENTICAL on all 12 runs (to 08:11); make signoff failed: own-checks after 18,946 s"
 release-1.0,ace_top,flat-kit,-0.052,-0.176,0.013,,,,,"07:38 to 07:46, by hand on the release build: make flat-timing-kit on the kit's revision 0.1.4: setup fails at 5 endpoints (u_sum.u_macro/A_DIN[63] -0.052 ns and one clock gate enable in each engine -0.031 ns); worst move -0.318 ns; a library-revision risk, not a sign-off item"
+clock-2,ace_top,eco-replay,0.207,0,0.144,,0,,,"ECO round 4 of the new clock window replayed by hand on release 1.0's final ECO database: 4 buffers and 4 diodes at the engine clock pins, 8 nets routed again in 6 min; flat timing on the flow's extraction at scale 1.12 (func slow): clk skew 0.656 ns (release 1.0: 0.712), earliest sink 4.243 ns in the top; the strict antenna deck still read 275.6 at u_engine_1's load_data[104] input buffer"
+antenna-2,ace_top,antenna-check,,,,,,,,"check_antennas on release 1.0's final top database with the engine's input gate areas added to its master: 1 net and 1 pin violation, u_engine_1/load_data[104] at 236.36 on Metal3"
