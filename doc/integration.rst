@@ -383,16 +383,19 @@ ports are tied off inside the block.
 Antennas and fill
 -----------------
 
-The engines' abstract carries no antenna values, so the top places an
-sg13g2_antennanp beside each engine input and beside each gate that an
-engine output drives before global routing. Detailed routing then repairs
-the rest with the flow's diode insertion. Sign-off checks antennas with
-the kit's deck. ``make own-checks`` also runs the kit's deck in a stricter
-form that counts a driver joined only by a higher metal, which is how nets
-cross an engine's edge, on the top's GDS. In release 1.0 that deck finds
-two gate shapes at a ratio of 275.6 (Metal3) inside ``u_engine_1`` near
-its clock pin, over the 220 that the project lets stand, and four more
-from 202.6 to 206.5. The chip team should treat the first two as open.
+The engine's abstract gives each input pin the gate area of the cells
+behind it (ANTENNAGATEAREA), but no metal area and no diffusion area on
+its outputs. The top places an sg13g2_antennanp beside each engine input
+and beside each gate that an engine output drives before global routing,
+and detailed routing repairs the rest with the flow's diode insertion.
+Sign-off checks antennas with the kit's deck. ``make own-checks`` also
+runs the kit's deck in a stricter form that counts a driver joined only by
+a higher metal, which is how nets cross an engine's edge, on the top's
+GDS. In release 1.0, built before the abstract had gate areas, that deck
+found two gate shapes at a ratio of 275.6 (Metal3) at the input buffer of
+``load_data[104]`` inside ``u_engine_1``, over the 220 that the project
+lets stand, and four more from 202.6 to 206.5. The chip team should treat
+the first two as open in release 1.0.
 
 Filler cells (sg13g2_fill_1, sg13g2_fill_2) fill the rows. No decap cells
 and no metal fill are inserted in the block.

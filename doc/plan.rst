@@ -165,9 +165,14 @@ spread instead of after it.
 That balance rests on placement estimates. On the routed top's extraction
 the engine pins came out 0.31 ns apart and the skew over both levels at
 0.80 ns, so the timing ECO balances the tree again on each round's
-extraction. It buffers the engine pins up to the latest one and delays
-every gated branch and SRAM clock pin of the top that starts before a
-0.6 ns window ending at the latest sink (*Fourth pass* run record).
+extraction. Each round times its extraction flat at the slow corner for
+the engines' own trees, since the engine's view hides them and they move
+with the slew at the engine pin. It buffers the engine pins up to the
+latest one, and further where an engine's earliest sink would start
+before a 0.6 ns window ending at the latest sink, and delays every gated
+branch and SRAM clock pin of the top that starts before that window
+(*Fourth pass* and *Clock window against the engines' own trees* run
+records).
 
 The SRAM clock pins sit at the early edge of the skew window. After the
 tree is built, each SRAM clock pin is moved up its branch, one buffer at a
