@@ -32,7 +32,7 @@ RANDOM_SEED = 7321
 
 TESTS = ["workload", "geometry_worst", "geometry_center", "config", "stalls", "dumps",
          "core_reset_words", "reset_core", "reset_readout", "reset_min", "random", "geometry_edge",
-         "trickle"]
+         "trickle", "burst"]
 
 # Cases whose frames the testbench times against the gather cycle model
 GATHER_TIMED = ["geometry_center"]
@@ -269,6 +269,13 @@ def case_trickle():
     commands = packet(geometry_writes((64.0, 64.0), radii=SMALL_RADII) + [(ADDR_BIN, 3)])
     commands += [frame_command(i) for i in (0, 12, 1, 14, 2, 15)]
     commands += packet([(ADDR_DUMP, 3)])
+    return commands + [end_command()]
+
+
+# The testbench holds result_ready low until the frame's record backs up behind the result FIFO.
+def case_burst():
+    commands = packet(geometry_writes((64.0, 64.0), radii=SMALL_RADII) + [(ADDR_BIN, 2)])
+    commands.append(frame_command(3))
     return commands + [end_command()]
 
 

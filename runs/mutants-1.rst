@@ -87,7 +87,7 @@ Results
      - changes no output (shadow)
    * - top 14
      - bit 0 of the result FIFO's use count stuck at 1
-     - open, changes only the timing at the result port
+     - caught by ``burst`` (a later extra bench, see below)
    * - top 95
      - ``A_REN`` of a frame bank tied high
      - changes no output (shadow)
@@ -107,12 +107,23 @@ What failed or was not checked
 
 - Top mutant 14 makes the result FIFO stop at six words in use instead of
   seven. The result words are the same, but their times at the port are
-  not. In a copy of the bench that held ``result_ready`` high after the
-  backlog of the ``stalls`` run, the port sent 11 words back to back on the
-  design and 8 on the mutant. Over ten seeds the design's burst ranged from
-  2 to 11 words and the mutant's from 4 to 9, because the refill depends on
-  the ``rd_clk`` phase and on what the merger has ready. We found no check on the port that holds for every start and
-  catches the mutant, so it is left open.
+  not. At the specified clocks no run saw it, because the refill through
+  the pointer synchronizers keeps every burst going. It is now caught by
+  the ``burst`` run (``tb/notes.rst``), which slows the core clock to 40 ns
+  so that a burst from a full FIFO shows its depth. That run is an extra
+  bench of the top's sign-off configuration, since the design's bench has
+  the twelve runs that the tool allows.
+
+  .. code-block:: text
+
+     14,all,caught,"ace_tb.test=burst,period_ns=40,verilator+rand+reset+2,verilator+seed+12","rtl/top/ace_result_write.v:40: u_result_write.used[0] stuck at 1 (Yosys's $sub, pin Y, bit 0 of 4)"
+
+  ``signoff run signoff/ace_top.toml --only lock,design,bench,mutants``
+  with it passed the mutant bars with 27 of 30 and 18 of 20 (26 of 30 and
+  18 of 20 before). The burst measured 9 words on the design and 7 on the
+  mutant at each of 24 seeds, against the 8 that the bench requires (seven
+  words in the FIFO and the output register). A ``--release`` run does not
+  count an extra bench, so there mutant 14 still stands as a survivor.
 - A proof of top mutant 3 with ``abc pdr`` over the transform, point
   generators, windows, arbiter and combine register gave no result in
   15 minutes, with and without its self-test, so mutant 3 rests on the

@@ -33,6 +33,15 @@ lef = "build/ace_engine/ace_engine.lef"
 gds = "build/ace_engine/final.gds"
 lib = { slow = "build/ace_engine/ace_engine_slow.lib", typical = "build/ace_engine/ace_engine_typ.lib", fast = "build/ace_engine/ace_engine_fast.lib" }
 
+# The design's bench has the twelve runs that the tool allows. The burst
+# run needs a core clock of 40 ns, so it runs as a bench of its own, which
+# the mutant draw counts and a release does not.
+[[extra_bench]]
+top = "ace_tb"
+files = ["tb/*.sv"]
+inc = ["rtl", "tb"]
+plusargs = ["+test=burst +period_ns=40 +verilator+rand+reset+2 +verilator+seed+12"]
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

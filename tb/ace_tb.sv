@@ -26,6 +26,8 @@ module ace_tb;
     localparam real GATHER_SAMPLES     = 3072.0;
     localparam int  FRAME_CYCLES_LIMIT = 1024;
     localparam real MIN_GATHER_RATE    = 1.1;
+    localparam int  BURST_HOLD_CYCLES  = 3072;
+    localparam int  BURST_MIN          = 8;      // seven words in the result FIFO and the output register
 
     // Inputs change this long after their clock edge, so that the gated clocks inside the
     // design never race them.
@@ -214,6 +216,7 @@ module ace_tb;
     int  stall_cycles = 0;
     bit  hold_armed = 0;
     bit  backlog_hold = 0;
+    bit  burst_hold = 0;
     bit  hold_active = 0;
     int  hold_run = 0;
     int  hold_position = 0;
@@ -1079,7 +1082,7 @@ module ace_tb;
                 if (ready_mode == READY_STALLS && ready_stall_left == 0) stall_at_boundary(first_stall_done);
             end
 
-            if ((hold_armed && hold_active) || backlog_hold) begin
+            if ((hold_armed && hold_active) || backlog_hold || burst_hold) begin
                 ready_next = 0;
             end else if (ready_stall_left > 0) begin
                 ready_stall_left--;
@@ -1659,6 +1662,37 @@ module ace_tb;
                            segment_records[segment]));
     endtask
 
+    // BURST FROM A FULL RESULT FIFO
+    // result_ready is held low until BURST_HOLD_CYCLES after the frame's last beat, by when the
+    // record has backed up behind the FIFO. Run it with a slow core clock, so that no word written
+    // after the release reaches the port within the burst.
+    task automatic burst_test();
+        int seen;
+        int burst;
+
+        while (frames_ended == 0) clk_poll();
+        repeat (BURST_HOLD_CYCLES) @(posedge clk);
+
+        // Release just after an rd_clk edge, so that the ready control sees it at the next one
+        rd_poll();
+        burst_hold = 0;
+        do rd_poll(); while (result_ready !== 1'b1);
+        seen = words_taken;
+        burst = 0;
+        forever begin
+            rd_poll();
+            if (words_taken == seen) break;
+            seen = words_taken;
+            burst++;
+        end
+        $display("result burst %0d words back to back, at least %0d expected", burst, BURST_MIN);
+        if (burst < BURST_MIN)
+            fail($sformatf("only %0d words back to back from a full result FIFO, expected at least %0d",
+                           burst, BURST_MIN));
+
+        wait_run_done(0);
+    endtask
+
     // Readout resets run beside the segments in the dumps and reset_readout tests.
     bit side_start = 0;
     bit side_done = 0;
@@ -1710,6 +1744,7 @@ module ace_tb;
             end
             "stalls": ready_mode = READY_STALLS;
             "trickle": ready_mode = READY_TRICKLE;
+            "burst": burst_hold = 1;
             default: ready_mode = READY_ALWAYS;
         endcase
 
@@ -1740,6 +1775,7 @@ module ace_tb;
                 if (repeats_seen == 0) fail("no dump was sent again after a readout reset");
             end
             "core_reset_words": core_reset_words_test();
+            "burst": burst_test();
             "reset_core": reset_core_test();
             "reset_readout": begin
                 side_start = 1;
