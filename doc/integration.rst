@@ -222,7 +222,7 @@ Clocks
 The chip's clock tree must deliver ``clk`` to the block's pin with its
 own insertion delay, and the block's tree takes it from there to every
 flop and SRAM clock pin of both levels. The figures are the flat clock
-check on release 1.0's final databases, from the pin to the sinks.
+check on release 1.1's final databases, from the pin to the sinks.
 
 .. list-table::
    :header-rows: 1
@@ -235,28 +235,28 @@ check on release 1.0's final databases, from the pin to the sinks.
      - spread of latest (ns)
    * - ``clk``
      - slow 1.08 V 125 C
-     - 3.788
-     - 4.899
-     - 0.712
+     - 3.846
+     - 4.865
+     - 0.613
    * - ``clk``
      - fast 1.32 V -40 C
-     - 1.671
-     - 2.229
-     - 0.382
+     - 1.675
+     - 2.212
+     - 0.360
    * - ``rd_clk``
      - slow 1.08 V 125 C
-     - 1.761
-     - 2.316
-     - 0.369
+     - 1.764
+     - 2.311
+     - 0.361
    * - ``rd_clk``
      - fast 1.32 V -40 C
-     - 0.725
-     - 0.982
-     - 0.180
+     - 0.726
+     - 0.975
+     - 0.172
 
 The specification allows 5.1 ns of insertion and 0.7 ns of skew for
-``clk``. Release 1.0 misses the skew by 12 ps at the slow corner, where
-the release-candidate build read 0.625 ns. ``clk`` runs at 115 MHz and
+``clk``, which release 1.1 meets with 87 ps to spare at the slow corner.
+Release 1.0 had missed the skew by 12 ps. ``clk`` runs at 115 MHz and
 ``rd_clk`` at 62.5 MHz, and the two are asynchronous. In shift mode both
 run at 25 MHz.
 
@@ -267,7 +267,7 @@ Every input is captured in a flip-flop and every output comes from one.
 Each budget counts from the mean clock arrival at the block's registers,
 and the constraints name one register near that mean as the reference.
 The SDC files of ``make views`` name it in each ``-reference_pin``. In
-release 1.0 it is ``u_store.entry[20].sum[2]`` for ``clk`` and
+release 1.1 it is ``u_store.entry[11].sum[15]`` for ``clk`` and
 ``u_result_read.result_data[49]`` for ``rd_clk``. A new layout picks its
 own.
 
@@ -341,7 +341,7 @@ that are wider than 5 um and run side by side for over 50 um must keep
 5 um between them (TM2.bR).
 
 The static IR drop limit of 3% per rail is shared as 2.0% in the engines
-and 1.0% in the top. Sign-off on release 1.0 read 0.068% in the engine
+and 1.0% in the top. Sign-off on release 1.1 read 0.068% in the engine
 and 0.071% in the top, fed at the top's straps. The chip's own drop to those
 straps is not part of the block's budget, so the chip must hold it within
 what remains of 3% at the block after the block's own drop.
@@ -391,11 +391,10 @@ and detailed routing repairs the rest with the flow's diode insertion.
 Sign-off checks antennas with the kit's deck. ``make own-checks`` also
 runs the kit's deck in a stricter form that counts a driver joined only by
 a higher metal, which is how nets cross an engine's edge, on the top's
-GDS. In release 1.0, built before the abstract had gate areas, that deck
-found two gate shapes at a ratio of 275.6 (Metal3) at the input buffer of
-``load_data[104]`` inside ``u_engine_1``, over the 220 that the project
-lets stand, and four more from 202.6 to 206.5. The chip team should treat
-the first two as open in release 1.0.
+GDS. In release 1.1 it finds no gate shape over the 220 that the project
+lets stand, and four inside the engines at 202.6 to 206.5. Release 1.0,
+built before the abstract had gate areas, had two at 275.6 (Metal3) at
+the input buffer of ``load_data[104]`` inside ``u_engine_1``.
 
 Filler cells (sg13g2_fill_1, sg13g2_fill_2) fill the rows. No decap cells
 and no metal fill are inserted in the block.

@@ -88,3 +88,11 @@ release-1.0,ace_top,own-checks,0.206,,0.050,,,,,"07:08 to 07:55 inside make sign
 release-1.0,ace_top,flat-kit,-0.052,-0.176,0.013,,,,,"07:38 to 07:46, by hand on the release build: make flat-timing-kit on the kit's revision 0.1.4: setup fails at 5 endpoints (u_sum.u_macro/A_DIN[63] -0.052 ns and one clock gate enable in each engine -0.031 ns); worst move -0.318 ns; a library-revision risk, not a sign-off item"
 clock-2,ace_top,eco-replay,0.207,0,0.144,,0,,,"ECO round 4 of the new clock window replayed by hand on release 1.0's final ECO database: 4 buffers and 4 diodes at the engine clock pins, 8 nets routed again in 6 min; flat timing on the flow's extraction at scale 1.12 (func slow): clk skew 0.656 ns (release 1.0: 0.712), earliest sink 4.243 ns in the top; the strict antenna deck still read 275.6 at u_engine_1's load_data[104] input buffer"
 antenna-2,ace_top,antenna-check,,,,,,,,"check_antennas on release 1.0's final top database with the engine's input gate areas added to its master: 1 net and 1 pin violation, u_engine_1/load_data[104] at 236.36 on Metal3"
+release-1.1,ace_engine,signoff,0.189,0,0.068,0,0,814711,51129,"10:38 to 13:14; make signoff SIGNOFF_FLAGS=--record on a clean clone of d0c0af4 (engine built 09:53 to 10:38, netlist identical to release 1.0): SIGNOFF PASS, 29 checks; DRC with the extra rules 0 markers"
+release-1.1,ace_engine,release,0.189,0,0.068,0,0,814711,51129,"13:14 to 13:42, started by a script on the same build: signoff run --release: SIGNOFF PASS, 30 checks"
+release-1.1,ace_top,grt,,,,0,,,,"10:55; no overflow; 278 antenna violations found and repaired to 0 (release 1.0: 275); 134 hold buffers"
+release-1.1,ace_top,route,,,,,0,,,"10:55 to 12:00; antenna repair 76, 4, 1, 1, then 0 (release 1.0 first pass 61)"
+release-1.1,ace_top,eco,0.23,,0.05,,,,,"12:02 to 13:41; entered at -0.14 ns; six rounds changed 188, 66, 8, 3, 0 and 0 cells; first detailed routes began with 3094, 893, 32 and 17 violations; round 1 needed all 5 antenna rounds (9, 3, 4, 2, 1, then 0); round 2 entered at -1.84 ns; last round expected clk skew 0.613 ns"
+release-1.1,ace_top,signoff,0.226,0,0.050,0,0,564596,25747,"13:43 to 14:05 inside make signoff with --record: SIGNOFF PASS, 30 checks; IR 0.071%; power 164.43 mW; port register skew 0.356 ns (clk) and 0.232 ns (rd_clk) in functional mode"
+release-1.1,ace_top,release,0.226,0,0.050,0,0,564596,25747,"13:43 to 14:15, started by a script on the same build: signoff run --release: SIGNOFF PASS, 31 checks"
+release-1.1,ace_top,own-checks,0.226,,0.050,,,,,"14:05 to 14:22 inside make signoff: OWN CHECKS PASS (clk skew 0.613 ns, insertion 4.865 ns; rd_clk 0.361 ns); ANTENNA STRICT PASS (none over 220, worst 206.5); REMAP PASS; STREAMS IDENTICAL on all 12 runs; make signoff: every level and check passed after 16,163 s"

@@ -15,16 +15,16 @@ ace_engine,timed_endpoints,28678
 ace_engine,wire_length_um,2.39083e+06
 ace_top,bench_frame_cycles,1024
 ace_top,bench_gather_rate,1.701
-ace_top,cell_area_um2,566481
+ace_top,cell_area_um2,564596
 ace_top,core_area_um2,1.18552e+07
 ace_top,die_area_um2,1.19141e+07
-ace_top,excepted_endpoints,2218
+ace_top,excepted_endpoints,2216
 ace_top,exceptions,22
-ace_top,hold_slack_ns,0.050033
+ace_top,hold_slack_ns,0.050364
 ace_top,max_delays_ns,64.695
 ace_top,period_ns,8.695
-ace_top,power_mw,164.625
-ace_top,setup_slack_ns,0.206493
+ace_top,power_mw,164.431
+ace_top,setup_slack_ns,0.226124
 ace_top,synth_cells,16452
-ace_top,timed_endpoints,31222
-ace_top,wire_length_um,2.89956e+06
+ace_top,timed_endpoints,31221
+ace_top,wire_length_um,2.89174e+06

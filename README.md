@@ -11,51 +11,49 @@ out 64 bits wide on an asynchronous readout clock. Four hardened engine
 partitions (`ace_engine`, four 512 x 64 frame banks each) sit in a top
 (`ace_top`) with two 256 x 64 sum memories.
 
-![Routed top with its four engines](runs/release-1.0-ace_top.png)
+![Routed top with its four engines](runs/release-1.1-ace_top.png)
 
-**Status: Release 1.0 (commit eb96807), not signed off.** `make signoff`
-ran once on a clean clone of the release commit in an empty build folder.
-The engine and the top each gave SIGNOFF PASS, and SIGNOFF PASS again
-with `--release`. Both port checks passed. The command failed on two own
-checks. The flat clock check read 0.712 ns of `clk` skew over both levels
-at the slow corner, against the specification's 0.7 ns, and the stricter
-antenna deck found two gate shapes at a ratio of 275.6, over the 220 that
-may stand. Both misses are listed in `signoff/pending` with their causes
-(runs/release-1.0.rst). The release-candidate build of the flow before
-it passed every check, 0.625 ns of skew among them, but its last steps
-ran by hand (runs/release-candidate.rst).
+**Status: Release 1.1 (commit d0c0af4), signed off.** `make signoff`
+ran once on a clean clone of the release commit in an empty build folder
+and ended with every level and check passed, in 4 h 29 min. The engine and
+the top each gave SIGNOFF PASS, and SIGNOFF PASS again with `--release`.
+The own checks (scan shift, four-state reset, flat timing, clock insertion
+and skew, TopMetal2 spacing, floorplan, views and the strict antenna deck)
+and both port checks passed (runs/release-1.1.rst). `signoff/pending` is
+empty. Release 1.0 (runs/release-1.0.rst) had missed the clock skew limit
+and the strict antenna deck.
 
 ## Targets
 
-Every figure comes from release 1.0, the run of `make signoff` on commit
-eb96807 (runs/release-1.0.rst), unless the row names another run.
+Every figure comes from release 1.1, the run of `make signoff` on commit
+d0c0af4 (runs/release-1.1.rst), unless the row names another run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 115 MHz (8.695 ns) | setup slack at the slow corner: engine +0.189 ns, top +0.206 ns | runs/release-1.0.rst |
-| hold | no violation at the slow and fast corners | engine +0.068 ns, top +0.050 ns at the fast corner | runs/release-1.0.rst |
-| readout clock | 62.5 MHz, asynchronous | readout paths meet setup and hold; port register skew 0.235 ns | runs/release-1.0.rst |
-| scan shift | 25 MHz | shift mode meets setup and hold at both levels; flat shift setup +11.9 ns | runs/release-1.0.rst |
+| core clock | 115 MHz (8.695 ns) | setup slack at the slow corner: engine +0.189 ns, top +0.226 ns | runs/release-1.1.rst |
+| hold | no violation at the slow and fast corners | engine +0.068 ns, top +0.050 ns at the fast corner | runs/release-1.1.rst |
+| readout clock | 62.5 MHz, asynchronous | readout paths meet setup and hold; port register skew 0.232 ns | runs/release-1.1.rst |
+| scan shift | 25 MHz | shift mode meets setup and hold at both levels; flat shift setup +12.1 ns | runs/release-1.1.rst |
 | setup / hold uncertainty | 0.26 ns / 50 ps | in the SDC of both levels, judged by sign-off's sdc check | constraints/ |
-| port budgets | frame 3.9 ns, readout 6.4 ns, scan 40% of the shift period | constrained and sdc checks pass at both levels; port register skew at the top 0.357 ns (`clk`) and 0.235 ns (`rd_clk`) against 0.5 | runs/release-1.0.rst |
-| clock insertion delay | at most 5.1 ns over both levels | 4.899 ns at the slow corner (flat clock check) | runs/release-1.0.rst |
-| clock skew | at most 0.7 ns over both levels | **miss**: `clk` 0.712 ns, `rd_clk` 0.369 ns at the slow corner (flat clock check); release candidate 0.625 and 0.348 ns | runs/release-1.0.rst, runs/release-candidate.rst |
-| partition utilization | 53% | engine 54.6%, top's own area 54.5% (floorplan check) | runs/release-1.0.rst |
-| outline | about 3:2; goal at most 2,700,000 um2 engine, 12,270,000 um2 top | top 4,230.72 x 2,816.10 um (1.50:1, 11,914,131 um2), engine 1,924.32 x 1,360.80 um (2,618,615 um2); goals pass | runs/release-1.0.rst |
+| port budgets | frame 3.9 ns, readout 6.4 ns, scan 40% of the shift period | constrained and sdc checks pass at both levels; port register skew at the top 0.356 ns (`clk`) and 0.232 ns (`rd_clk`) against 0.5 | runs/release-1.1.rst |
+| clock insertion delay | at most 5.1 ns over both levels | 4.865 ns at the slow corner (flat clock check) | runs/release-1.1.rst |
+| clock skew | at most 0.7 ns over both levels | `clk` 0.613 ns, `rd_clk` 0.361 ns at the slow corner (flat clock check); release 1.0 missed with 0.712 ns | runs/release-1.1.rst, runs/release-1.0.rst |
+| partition utilization | 53% | engine 54.6%, top's own area 54.4% (floorplan check) | runs/release-1.1.rst |
+| outline | about 3:2; goal at most 2,700,000 um2 engine, 12,270,000 um2 top | top 4,230.72 x 2,816.10 um (1.50:1, 11,914,131 um2), engine 1,924.32 x 1,360.80 um (2,618,615 um2); goals pass | runs/release-1.1.rst |
 | channels between partitions | at most 50 um | 49.1 um (west and east middle channels) | scripts/check_floorplan.tcl |
-| static IR drop | engine 2.0%, top 1.0% (3% per rail) | engine 0.068%, top 0.071% | runs/release-1.0.rst |
-| routing layers | engine Metal1 to Metal5, top to TopMetal1, no TopMetal2 | no TopMetal2 shape in either GDS | runs/release-1.0.rst |
-| DRC and LVS | no violation, no waiver | engine: DRC 0 with the main and extra rules, LVS clean; top: DRC 0 with the main rules (extra rules off, as at a release of over 10,000 cells), LVS clean | runs/release-1.0.rst |
-| slew, capacitance, fanout | the library's limits | sign-off's electrical check passes at both levels | runs/release-1.0.rst |
-| antennas | the kit's rule, no waiver | sign-off's antenna check passes; **miss** in the stricter deck: two gate shapes at 275.6 near `u_engine_1`'s clock pin, over 220, and 4 standing up to 206.5 (release candidate: none over 220) | runs/release-1.0.rst |
+| static IR drop | engine 2.0%, top 1.0% (3% per rail) | engine 0.068%, top 0.071% | runs/release-1.1.rst |
+| routing layers | engine Metal1 to Metal5, top to TopMetal1, no TopMetal2 | no TopMetal2 shape in either GDS | runs/release-1.1.rst |
+| DRC and LVS | no violation, no waiver | engine: DRC 0 with the main and extra rules, LVS clean; top: DRC 0 with the main rules (extra rules off, as at a release of over 10,000 cells), LVS clean | runs/release-1.1.rst |
+| slew, capacitance, fanout | the library's limits | sign-off's electrical check passes at both levels | runs/release-1.1.rst |
+| antennas | the kit's rule, no waiver | sign-off's antenna check passes; stricter deck: none over 220, 4 gate shapes standing up to 206.5 (release 1.0: two at 275.6) | runs/release-1.1.rst, runs/antenna-2.rst |
 | throughput | one frame per 1,024 cycles | 1,024 cycles per frame (bench `workload`) | runs/bench-1.rst |
 | gather rate | at least 1.1 samples per cycle | 1.70 on the workload, 1.30 at the worst geometry (bench); model worst case 1.32 | runs/gather-model.rst |
 | coordinate to sample latency | at most 9 cycles | 7 cycles from grant to interpolated sample on every granted sample of the top's twelve runs (RTL) | runs/bench-1.rst |
-| cells | about 17,000 per engine, 11,000 top, 79,000 placed | 51,129 per engine and 25,860 in the top, 230,376 placed in all; the plan's corrected size | runs/release-1.0.rst, doc/plan.rst |
-| coverage | 90% of lines and branches | 99.3% of lines and 98.9% of branches | runs/release-1.0.rst |
-| mutants | 26 of 30 and 14 of 20 | top 26 of 30 and 18 of 20, engine 29 of 30 and 18 of 20 | runs/mutants-1.rst, runs/release-1.0.rst |
-| port check: remap table | every memory and clock gate mapped | REMAP PASS on the final netlists (18 memories, 239 clock gates) | runs/release-1.0.rst |
-| port check: result streams | sky130 and IHP bit-identical | identical on all 12 runs on the final netlists | runs/release-1.0.rst |
+| cells | about 17,000 per engine, 11,000 top, 79,000 placed | 51,129 per engine and 25,747 in the top, 230,263 placed in all; the plan's corrected size | runs/release-1.1.rst, doc/plan.rst |
+| coverage | 90% of lines and branches | 99.3% of lines and 98.9% of branches | runs/release-1.1.rst |
+| mutants | 26 of 30 and 14 of 20 | top 26 of 30 and 18 of 20, engine 29 of 30 and 18 of 20; top 27 of 30 with the later `burst` run | runs/mutants-1.rst, runs/release-1.1.rst |
+| port check: remap table | every memory and clock gate mapped | REMAP PASS on the final netlists (18 memories, 239 clock gates) | runs/release-1.1.rst |
+| port check: result streams | sky130 and IHP bit-identical | identical on all 12 runs on the final netlists | runs/release-1.1.rst |
 
 The cell count is far above the requirements' estimate of 79,000 placed
 cells. IHP SG13G2 has no full-adder cell, so each of the DFT lanes' 12 x 11
@@ -93,19 +91,28 @@ Closed:
   without antenna diodes. The routed top entered the ECO at -0.48 ns
   where the clean build had entered at -1.38 ns, and its detailed routing
   took 50 min against 2 h 51 min (runs/closure-1.rst).
-- The top's sign-off: SIGNOFF PASS in release 1.0 with 30 checks, and
-  with 31 under `--release`. Electrical passes, with a buffer at the
-  `scan_en` pin (runs/release-1.0.rst).
+- Release 1.1: `make signoff` passed as one command from a clean
+  checkout in 4 h 29 min, with SIGNOFF PASS at both levels (and under
+  `--release`), every own check and both port checks (runs/release-1.1.rst).
+- Clock skew over both levels: 0.613 ns for `clk` at the slow corner in
+  release 1.1, against 0.7. The ECO now reads each engine's tree from flat
+  timing of each round's extraction, where release 1.0 assumed one
+  constant and read 0.712 ns (runs/clock-2.rst).
+- Antennas across the engine edge: the engine's abstract now gives each
+  input pin the gate area behind it, so the top's antenna repair sees the
+  engines' input gates. Release 1.0's two shapes at 275.6 were the input
+  buffer of `load_data[104]` in `u_engine_1`, whose diode the top joined
+  only through Metal4 (runs/antenna-2.rst). Release 1.1's worst is 206.5.
 - Flat timing reads sign-off's cell library and reference registers. It
-  passes in release 1.0 with sign-off's worst figures (+0.206 ns setup,
+  passes in release 1.1 with sign-off's worst figures (+0.226 ns setup,
   +0.050 ns hold). The kit's revision 0.1.4 is slower
   at every endpoint compared in release 1.0, by up to 0.32 ns, and five
   setup endpoints miss on it by up to 0.052 ns (*Integration notes*,
   Library revision).
 - Hand-off views per corner and mode, read back by `make views-check`,
   which also compares both abstracts with the layout (runs/views-1.rst).
-- Both port checks on the final netlists of release 1.0
-  (runs/port-checks.rst, runs/release-1.0.rst).
+- Both port checks on the final netlists of release 1.1
+  (runs/port-checks.rst, runs/release-1.1.rst).
 - The ECO's slow rounds. Its buffering rounds put the antenna diodes back
   inside incremental global routing, which then routed every diode net
   again. The diodes now come off before it starts, and a replayed round
@@ -115,33 +122,15 @@ Closed:
 
 Open:
 
-- Clock skew over both levels: release 1.0 read 0.712 ns for `clk` at the
-  slow corner, against 0.7 (`signoff/pending`). The earliest sink was an
-  SRAM clock pin in `u_engine_0`, 1.48 ns after the engine's pin, where
-  the ECO's clock window assumed 1.59 ns for every engine. Each round of
-  the ECO now times its own extraction flat for the engines'
-  trees, and buffers an engine pin until its earliest sink is inside the
-  window. A replayed round on the release 1.0 database expects 0.656 ns.
-  No full build has measured it yet.
-- Antennas across the engine edge: in release 1.0 the stricter deck found
-  two gate shapes at a ratio of 275.6, over the 220 that may stand
-  (`signoff/pending`). They are the input buffer of `load_data[104]` inside
-  `u_engine_1`. The top joined that pin's diode only through Metal4, and
-  the top's antenna check could not see the gate, because the engine's
-  abstract carried no antenna data. The abstract now gives each input pin
-  the gate area behind it (runs/antenna-2.rst). No full build has measured
-  it yet.
-- `make signoff` has not passed as one command. Release 1.0 failed on the
-  two own checks above. The release-candidate build passed every check, but
-  its last steps ran by hand.
-- Build time. Release 1.0's `make signoff` took 5 h 16 min, against the aim
-  of about 4 h.
+- Build time. Release 1.1's `make signoff` took 4 h 29 min, against the aim
+  of about 4 h. The top's ECO (1 h 39 min) and the engine's sign-off, which
+  runs beside the top's build, are the longest steps.
 - A hold buffer that an ECO round adds on a long net is timed without
-  its wire until the next round. In release 1.0 one on `frame_valid`
-  left -1.97 ns for the next round to repair.
-- The ECO still runs six rounds. In release 1.0 one round needed five
-  rounds of antenna repair, the most that the script allows before it
-  stops with an error.
+  its wire until the next round. Round 2 entered at -1.97 ns in release
+  1.0 (a buffer on `frame_valid`) and at -1.84 ns in release 1.1.
+- The ECO still runs six rounds, the last two without a change. In
+  release 1.0 and in release 1.1 one round needed five rounds of antenna
+  repair, the most that the script allows before it stops with an error.
 - The tree hook's balancing of the engine pins misjudges a buffer in front
   of an engine pin, which the ECO then corrects over two rounds
   (runs/clock-1.rst).
