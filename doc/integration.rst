@@ -405,7 +405,7 @@ Library revision
 Both levels are built, extracted and signed off on the flow scripts' copy
 of the IHP cell library, revision 0.1.3, which is also the source of the
 LEF, GDS and CDL views. The PDK's own Liberty is revision 0.1.4. We timed
-release 1.0 flat over both levels on each revision (``make
+release 1.1 flat over both levels on each revision (``make
 flat-timing-kit``), with the same netlists, the same extraction and port
 budgets referred as at sign-off:
 
@@ -423,49 +423,49 @@ budgets referred as at sign-off:
    * - func
      - slow_1p08V_125C
      - setup
-     - +0.206
-     - -0.052
-     - -0.092
+     - +0.226
+     - -0.032
+     - -0.098
      - -0.318
    * - func
      - slow_1p08V_125C
      - hold
-     - +0.144
+     - +0.145
      - +0.089
      - -0.054
-     - -0.101
+     - -0.106
    * - func
      - fast_1p32V_m40C
      - setup
-     - +2.766
-     - +2.719
-     - -0.058
-     - -0.194
+     - +2.771
+     - +2.727
+     - -0.062
+     - -0.190
    * - func
      - fast_1p32V_m40C
      - hold
      - +0.050
-     - +0.013
-     - -0.033
-     - -0.063
+     - +0.016
+     - -0.034
+     - -0.064
    * - shift
      - slow_1p08V_125C
      - setup
-     - +11.939
-     - +11.747
-     - -0.061
-     - -0.206
+     - +12.082
+     - +11.886
+     - -0.062
+     - -0.210
    * - shift
      - fast_1p32V_m40C
      - hold
      - +0.050
-     - +0.013
+     - +0.016
      - -0.029
-     - -0.052
+     - -0.051
 
 Revision 0.1.4 is slower at every endpoint we compared, in setup and in
-hold. On it, five setup endpoints miss at the slow corner in functional
-mode, one in the top and one in each engine:
+hold. On it, four setup endpoints miss at the slow corner in functional
+mode, one in each engine:
 
 .. list-table::
    :header-rows: 1
@@ -475,22 +475,18 @@ mode, one in the top and one in each engine:
      - 0.1.3 (ns)
      - 0.1.4 (ns)
      - move (ns)
-   * - ``u_sum.u_macro/A_DIN[63]``
-     - +0.250
-     - -0.052
-     - -0.302
    * - ``u_engine_N/u_coord_b.u_point_gate.u_cell/GATE``, each of the four
-     - +0.237
-     - -0.031
-     - -0.268
+     - +0.237 to +0.239
+     - -0.030 to -0.032
+     - -0.269
 
-Hold still passes on 0.1.4, at +0.013 ns at the fast corner (sum memory
+Hold still passes on 0.1.4, at +0.016 ns at the fast corner (sum memory
 inputs and reorder store entries). A move to revision 0.1.4 therefore
 needs new engine timing views and at least one more timing ECO round at
 both levels before sign-off. Note that the 0.1.4 figures use the engines'
-abstracts written on 0.1.3 to pick the port reference registers. Run G
-of the clean-checkout build had shown the same kind of loss, up to
-0.321 ns.
+abstracts written on 0.1.3 to pick the port reference registers. Release 1.0
+had shown the same kind of loss, up to 0.318 ns, with a fifth miss at
+``u_sum.u_macro/A_DIN[63]``.
 
 Checks not run
 --------------

@@ -261,4 +261,7 @@ What failed or was not checked
 - The ``burst`` bench run (commit ef58a2a, after the release) is not in
   this build. Its top sign-off caught 26 of 30 mutants, as in release 1.0.
 - The library-revision comparison (``make flat-timing-kit``) ran by hand on
-  this build after the command. Its figures are in the integration notes.
+  this build after the command, from 14:23 to 14:32. On revision 0.1.4,
+  four setup endpoints miss by up to 0.032 ns, one clock gate enable in
+  each engine, and every endpoint is slower by up to 0.318 ns
+  (integration notes, Library revision).

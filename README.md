@@ -106,8 +106,8 @@ Closed:
 - Flat timing reads sign-off's cell library and reference registers. It
   passes in release 1.1 with sign-off's worst figures (+0.226 ns setup,
   +0.050 ns hold). The kit's revision 0.1.4 is slower
-  at every endpoint compared in release 1.0, by up to 0.32 ns, and five
-  setup endpoints miss on it by up to 0.052 ns (*Integration notes*,
+  at every endpoint compared in release 1.1, by up to 0.32 ns, and four
+  setup endpoints miss on it by up to 0.032 ns (*Integration notes*,
   Library revision).
 - Hand-off views per corner and mode, read back by `make views-check`,
   which also compares both abstracts with the layout (runs/views-1.rst).
