@@ -31,11 +31,12 @@ steps.
    * - top ``signoff run --release`` (13:43 to 14:15)
      - SIGNOFF PASS, 31 checks
 
-Commit d0c0af4 differs from release 1.0 (eb96807) in three ways:
+Commit d0c0af4 differs from release 1.0 (eb96807) in these ways:
 
 - The ECO's clock window reads each engine's tree from flat timing of each
   round's extraction, and buffers an engine pin until its earliest sink is
-  inside the window (runs/clock-2.rst).
+  inside the window (runs/clock-2.rst). Each engine clock pin that a window
+  buffer takes over gets a diode beside it.
 - The engine's abstract gives each input pin the gate area behind it, so
   that the top's antenna repair sees the engines' input gates
   (runs/antenna-2.rst).
@@ -109,6 +110,45 @@ The flat clock check read:
 The ECO's last round expected exactly this skew (FLW-0953, below). The
 earliest sink is in the top (4.251 ns), the latest too (4.865 ns). The
 engines' sinks lie from 4.25 to 4.84 ns.
+
+Other sign-off figures
+----------------------
+
+From each level's ``report.json`` and the command's log:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - engine
+     - top
+   * - coverage, lines / branches
+     - 99.1% / 99.0%
+     - 99.3% / 98.9%
+   * - mutants, all / control
+     - 29 of 30 / 18 of 20
+     - 26 of 30 / 18 of 20
+   * - DRC markers
+     - 0 (main and extra rules, 9,322 s)
+     - 0 (main rules)
+   * - LVS
+     - pass
+     - pass (engines and SRAMs as black boxes)
+   * - TopMetal2 shapes
+     - 0
+     - 0
+
+.. code-block:: text
+
+   TM2 SPACING PASS: 0 TopMetal2 shapes, 0 wider than 5.0 um. No TopMetal2 shape is drawn in ace_top
+   IHP: 18 memories, 239 clock gates (2 RM_IHPSG13_1P_256x64_c2_bm_bist, 16 RM_IHPSG13_1P_512x64_c2_bm_bist, 239 sg13g2_slgcp_1)
+   REMAP PASS
+   run test=random,seed=2,verilator+rand+reset+2,verilator+seed+11: 792 words, 16 records, identical
+   STREAMS IDENTICAL
+   ANTENNA STRICT PASS: 24 markers on 4 gate shapes, 0 over the limit (above 220 where the limit is 200), 4 standing
+
+The outline did not change from release 1.0 (4,230.72 x 2,816.10 um for
+the top, 1,924.32 x 1,360.80 um for the engine).
 
 Timeline
 --------
@@ -253,13 +293,15 @@ What failed or was not checked
 - Round 1 of the ECO needed all five antenna rounds that the script allows
   before it stops with an error. One more stubborn net would have stopped
   the build.
-- Round 2 entered at -1.84 ns of setup. Round 1 had added cells whose
-  wires it could not time, as in release 1.0. The path was not read in
-  this run, and round 3 repaired it.
+- Round 2 entered at -1.84 ns of setup. The path was not read, so its
+  cause is not known. In release 1.0 the same kind of entry came from a
+  hold buffer that round 1 had put on a long net. Round 3 entered at
+  -0.27 ns and round 4 at +0.23 ns.
 - The ECO's rounds 5 and 6 changed no cell. Each still ran detailed
   routing and the final report.
 - The ``burst`` bench run (commit ef58a2a, after the release) is not in
-  this build. Its top sign-off caught 26 of 30 mutants, as in release 1.0.
+  this build. This build's top sign-off caught 26 of 30 mutants, as in
+  release 1.0.
 - The library-revision comparison (``make flat-timing-kit``) ran by hand on
   this build after the command, from 14:23 to 14:32. On revision 0.1.4,
   four setup endpoints miss by up to 0.032 ns, one clock gate enable in

@@ -51,7 +51,7 @@ d0c0af4 (runs/release-1.1.rst), unless the row names another run.
 | coordinate to sample latency | at most 9 cycles | 7 cycles from grant to interpolated sample on every granted sample of the top's twelve runs (RTL) | runs/bench-1.rst |
 | cells | about 17,000 per engine, 11,000 top, 79,000 placed | 51,129 per engine and 25,747 in the top, 230,263 placed in all; the plan's corrected size | runs/release-1.1.rst, doc/plan.rst |
 | coverage | 90% of lines and branches | 99.3% of lines and 98.9% of branches | runs/release-1.1.rst |
-| mutants | 26 of 30 and 14 of 20 | top 26 of 30 and 18 of 20, engine 29 of 30 and 18 of 20; top 27 of 30 with the later `burst` run | runs/mutants-1.rst, runs/release-1.1.rst |
+| mutants | 26 of 30 and 14 of 20 | top 26 of 30 and 18 of 20, engine 29 of 30 and 18 of 20; top 27 of 30 with the later `burst` run (`signoff run --only lock,design,bench,mutants` on commit ef58a2a's files) | runs/release-1.1.rst, runs/mutants-1.rst |
 | port check: remap table | every memory and clock gate mapped | REMAP PASS on the final netlists (18 memories, 239 clock gates) | runs/release-1.1.rst |
 | port check: result streams | sky130 and IHP bit-identical | identical on all 12 runs on the final netlists | runs/release-1.1.rst |
 
@@ -127,7 +127,8 @@ Open:
   runs beside the top's build, are the longest steps.
 - A hold buffer that an ECO round adds on a long net is timed without
   its wire until the next round. Round 2 entered at -1.97 ns in release
-  1.0 (a buffer on `frame_valid`) and at -1.84 ns in release 1.1.
+  1.0 (a buffer on `frame_valid`). In release 1.1 it entered at -1.84 ns,
+  and that path was not read.
 - The ECO still runs six rounds, the last two without a change. In
   release 1.0 and in release 1.1 one round needed five rounds of antenna
   repair, the most that the script allows before it stops with an error.
