@@ -97,3 +97,4 @@ release-1.1,ace_top,signoff,0.226,0,0.050,0,0,564596,25747,"13:43 to 14:05 insid
 release-1.1,ace_top,release,0.226,0,0.050,0,0,564596,25747,"13:43 to 14:15, started by a script on the same build: signoff run --release: SIGNOFF PASS, 31 checks"
 release-1.1,ace_top,own-checks,0.226,,0.050,,,,,"14:05 to 14:22 inside make signoff: OWN CHECKS PASS (clk skew 0.613 ns, insertion 4.865 ns; rd_clk 0.361 ns); ANTENNA STRICT PASS (none over 220, worst 206.5); REMAP PASS; STREAMS IDENTICAL on all 12 runs; make signoff: every level and check passed after 16,163 s"
 release-1.1,ace_top,flat-kit,-0.032,-0.125,0.016,,,,,"14:23 to 14:32, by hand on the release build: make flat-timing-kit on the kit's revision 0.1.4: setup fails at 4 endpoints (u_coord_b.u_point_gate GATE in each engine, -0.030 to -0.032 ns); worst move -0.318 ns; a library-revision risk, not a sign-off item"
+mutants-2,ace_top,mutants,,,,,,,,"signoff run signoff/ace_top.toml --only lock,design,bench,mutants -j 4 on the files of ef58a2a (burst run as an extra bench): mutants PASS, 27 of 30 and 18 of 20 (26 of 30 before); mutant 14 caught by test=burst; burst 9 words on the design and 7 on mutant 14 at 24 seeds"
