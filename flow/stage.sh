@@ -107,7 +107,7 @@ case $stage in
         result=$results/6_final.gds ;;
     eco)
         inputs=("$results/6_final.odb" "$results/6_final.sdc" "$results/6_final.spef" $(orfs_value SDC_FILE)
-                "$root/flow/common/eco.tcl" "$root/flow/common/clock_pin_slew.tcl" "${place_hooks[@]}"
+                "$root/flow/common/eco.tcl" "$root/flow/common/clock_pin_slew.tcl" "${place_hooks[@]}" $(orfs_value ACE_ECO_LAYER_RC)
                 "$root/scripts/flat_timing.tcl" $(orfs_value ACE_ECO_ENGINE_NETLIST) $(orfs_value ACE_ECO_ENGINE_SPEF)
                 "$root/flow/common/decap.tcl" "$root/flow/common/row_space.tcl")
         result=$eco_results/6_final.gds ;;

@@ -115,3 +115,6 @@ export ACE_ECO = 1
 export ACE_ECO_SETUP_MARGIN = 0.35
 export ACE_ECO_HOLD_MARGIN = 0.1
 export ACE_ECO_CLOCK_SLEW = 0.15
+# The engine's flow keeps the platform's wire values, and its ECO estimates
+# new nets with the top's layer values (flow/common/eco.tcl).
+export ACE_ECO_LAYER_RC = $(ACE_FLOW)/ace_top/layer_rc.tcl

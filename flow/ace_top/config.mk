@@ -164,6 +164,7 @@ export ACE_ECO_ROUNDS = 6
 export ACE_ECO_BUFFER_ROUNDS = 4
 export ACE_ECO_SETUP_MARGIN = 0.2
 export ACE_ECO_HOLD_MARGIN = 0.05
+export ACE_ECO_LAYER_RC = $(LAYER_PARASITICS_FILE)
 export ACE_ECO_CLOCK_SLEW = 0.15
 export ACE_ECO_EXTRACTION_FIRST = 1
 # Drivers over a slew or capacitance limit are resized, and the engines'

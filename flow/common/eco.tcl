@@ -5,7 +5,16 @@
 # only their nets are routed again, and the fill is laid anew.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_0_source.odb 6_0_source.sdc
-source $::env(PLATFORM_DIR)/setRC.tcl
+
+# Nets that a round adds or changes are estimated with the extraction
+# rules' layer values. The platform's wire resistance (2.07 ohm/um) is
+# about five times theirs, so estimated nets read slow and hold looked met
+# where the next extraction missed it. Antenna diodes come off about 1,200
+# nets while the top's early rounds repair, and each such net is estimated
+# until the round routes. With the platform's values a replayed round 4
+# found no hold miss on an entry of -0.002 ns at u_sum A_DIN[33], and with
+# the layer values it found 13 and repaired them.
+source $::env(ACE_ECO_LAYER_RC)
 
 # ECO SETTINGS
 # Settings that the engine's signed-off ECO did not have keep its behaviour
