@@ -382,19 +382,52 @@ entries:
 Setup settles after round 2, but hold does not. Rounds 3 to 5 each
 entered a few picoseconds below zero, and each found about nine hold
 endpoints under its margin of 0.05 ns at the scan inputs of ``u_store``
-and the data pins of the sum memories. Round 5's own hold repair ended at
--0.002 ns at ``u_sum.u_macro/A_DIN[33]``. With the extraction alone, release 1.1 and
-this build held +0.05 ns from round 4 on. The resized and buffered nets are
-now timed on placement estimates, which read hold a little better than
-the next extraction does. Round 6 had not ended when we stopped, so no
-top of this ECO has been through sign-off.
+and the data pins of the sum memories. Round 5 entered at -0.002 ns at
+``u_sum.u_macro/A_DIN[33]``, and its own repair ended at +0.050 ns on its
+own timing. Round 5's result was never extracted, and round 6 had not
+ended when we stopped, so no top of this ECO has been through sign-off.
+
+Cause of the hold entries
+-------------------------
+
+We read it afterwards on round 5's source database, in scratch sessions
+that ran the ECO script up to its repairs and then reported.
+
+- ``eco.tcl`` sourced the platform's ``setRC.tcl`` after loading the
+  database. That replaced the top's layer values
+  (``flow/ace_top/layer_rc.tcl``) for every net that is estimated, and
+  gave wires 2.07 ohm/um against the extraction rules' 0.44 ohm/um.
+- In the rounds that buffer, the antenna diodes come off about 1,200 nets
+  during the repairs, and each of those nets is then estimated. Wires
+  five times too resistive read slow, so hold read better than the
+  extraction. ``A_DIN[33]`` is driven through such a net
+  (``ANTENNA_110``).
+- Run as round 4 on round 5's source with the script as it was, the
+  repairs changed no cell. The hold repair found no endpoint under its
+  margin, and ``A_DIN[33]`` read +0.057 ns against -0.002 ns at entry.
+- With the layer values the same run found 13 endpoints under the margin
+  and added 13 hold buffers, and ``A_DIN[33]`` read +0.315 ns. Setting
+  the estimator's source after the diodes came off, as well, gave the
+  same result, so that change was left out.
+- Run as round 5 (no diodes off), the script as it was added 8 hold
+  buffers on the paths of ``A_DIN[32]`` and ``A_DIN[33]`` and ended at
+  +0.050 ns.
+
+The ECO now estimates with the layer values at both levels (commit
+716d3fa). The engine's flow keeps the platform's values, so its ECO reads
+the top's file through ``ACE_ECO_LAYER_RC``. Run as its round 1 on this
+build's engine database, with the script up to its repairs, the engine
+found 180 hold endpoints under its margin of 0.1 ns (177 with the
+platform's values). One was left at +0.088 ns (RSZ-0064), and setup read
++0.11 ns after the repairs (+0.30 ns with the platform's values). The
+release build is the first whole build with it.
 
 What failed or was not checked
 ------------------------------
 
 - No build has run the ECO with both fixes to its end, and no sign-off
   has judged a top made with them. In the replay, hold entered rounds 3
-  to 5 a few picoseconds below zero.
+  to 5 a few picoseconds below zero, for the cause above.
 - The views changes and the decap cells at the top have not been through
   the top's sign-off together.
 - The engine's ECO runs the same script, and no engine ECO has run with
