@@ -8,12 +8,10 @@ load_design 6_0_source.odb 6_0_source.sdc
 
 # Nets that a round adds or changes are estimated with the extraction
 # rules' layer values. The platform's wire resistance (2.07 ohm/um) is
-# about five times theirs, so estimated nets read slow and hold looked met
-# where the next extraction missed it. Antenna diodes come off about 1,200
-# nets while the top's early rounds repair, and each such net is estimated
-# until the round routes. With the platform's values a replayed round 4
-# found no hold miss on an entry of -0.002 ns at u_sum A_DIN[33], and with
-# the layer values it found 13 and repaired them.
+# about five times theirs, so estimated nets read slow and hold read better
+# than the next extraction. With the platform's values a replayed round 4,
+# whose diode nets were all estimated, found no hold miss at an entry of
+# -0.002 ns at u_sum A_DIN[33], and with the layer values it found 13.
 source $::env(ACE_ECO_LAYER_RC)
 
 # ECO SETTINGS
@@ -76,15 +74,6 @@ report_worst_slack -max
 report_worst_slack -min
 report_checks -path_delay max -fields {slew cap fanout} -digits 3 -format full_clock_expanded
 
-# From here the nets that a repair changes or adds are timed on placement
-# estimates, and the rest keep the extraction. On the extraction alone a
-# round timed its new cells without their wires: round 1 of release 1.1
-# put a hold buffer (sg13g2_dlygate4sd3_1) on frame_valid, which then drove
-# the input's 0.275 pF with a slew of 1.73 ns, and round 2 entered at
-# -1.84 ns. The command is the estimator's own, since the documented
-# estimate_parasitics replaces the extraction of every net.
-est::set_parasitics_src placement
-
 # REPAIR
 set block [ord::get_db_block]
 # Fillers and decap cells come out, and both are laid again after routing
@@ -133,7 +122,26 @@ if {$round <= $buffer_rounds} {
     foreach {iterm net_name others} $diode_pins {
         $iterm disconnect
     }
+
+    # A net loses its extraction when a diode comes off, so the extraction
+    # is read again, and each diode pin that it names is left out with a
+    # warning. Without it a replayed round 4 read hold at -0.65 ns with the
+    # diodes off, repaired on estimates of those nets, found no hold miss
+    # after an entry at -0.01 ns and ended the ECO. With it the same round
+    # found 3 and repaired them.
+    suppress_message STA 1651
+    read_extraction
+    unsuppress_message STA 1651
 }
+
+# From here the nets that a repair changes or adds are timed on placement
+# estimates, and the rest keep the extraction. On the extraction alone a
+# round timed its new cells without their wires: round 1 of release 1.1
+# put a hold buffer (sg13g2_dlygate4sd3_1) on frame_valid, which then drove
+# the input's 0.275 pF with a slew of 1.73 ns, and round 2 entered at
+# -1.84 ns. The command is the estimator's own, since the documented
+# estimate_parasitics replaces the extraction of every net.
+est::set_parasitics_src placement
 
 # The net that a diode goes back on: its own, or, where timing repair took
 # out a buffer and with it the net, the net that now holds the pins that
