@@ -419,8 +419,94 @@ the top's file through ``ACE_ECO_LAYER_RC``. Run as its round 1 on this
 build's engine database, with the script up to its repairs, the engine
 found 180 hold endpoints under its margin of 0.1 ns (177 with the
 platform's values). One was left at +0.088 ns (RSZ-0064), and setup read
-+0.11 ns after the repairs (+0.30 ns with the platform's values). The
-release build is the first whole build with it.
++0.11 ns after the repairs (+0.30 ns with the platform's values).
+
+That was not the whole cause. A replay of the top's ECO from round 1 on
+this build's database with commit 716d3fa (4 threads) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - entry setup / hold (ns)
+     - hold endpoints under the margin
+     - cells changed
+     - nets routed again
+     - antenna rounds
+   * - 1
+     - -0.14 / -0.04
+     - 101
+     - 181
+     - 363
+     - 1 (5 nets)
+   * - 2
+     - -0.16 / +0.03
+     - 41
+     - 72
+     - 131
+     - 1 (1 net)
+   * - 3
+     - -0.27 / +0.03
+     - 18
+     - 21
+     - 39
+     - 0
+   * - 4
+     - +0.15 / -0.01
+     - none found
+     - 0
+     - 0
+     - 0
+
+Round 4 changed nothing, so the ECO ended with round 3 and a hold miss of
+0.01 ns. Reporting inside round 4 showed why. Taking a diode off its net
+drops that net's extraction, and the worst hold read -0.65 ns with the
+diodes off, against -0.01 ns at entry. The repairs then timed those nets
+on estimates. The same loss explains the setup entries of rounds 2 and 3,
+since the hold buffers of a round were sized against nets without their
+wires.
+
+The ECO now reads the extraction again once the diodes are off (commit
+8bd984d). The SPEF names each diode pin, which is left out with a warning
+(STA-1651, suppressed). Run as round 4 on the same source, the worst hold
+read -0.01 ns after the read, the hold repair found 3 endpoints under the
+margin and added 2 buffers, and driver sizing resized 13 cells against 0.
+We then replayed rounds 4 onwards with commit 8bd984d on round 3's
+result of that replay:
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - entry setup / hold (ns)
+     - hold endpoints under the margin
+     - cells changed
+     - nets routed again
+     - antenna rounds
+   * - 4
+     - +0.15 / -0.01
+     - 3
+     - 17
+     - 35
+     - 2 (2 nets, then 1)
+   * - 5
+     - +0.12 / +0.05
+     - 1
+     - 2
+     - 6
+     - 0
+   * - 6
+     - +0.24 / +0.05
+     - none found
+     - 0
+     - 0
+     - 0
+
+Round 6 changed nothing, so the ECO ended with round 5, whose result
+entered round 6 at +0.24 ns setup and +0.05 ns hold on the extraction.
+Rounds 1 to 3 of this replay ran without the second change, so no replay
+ran every round with both. The release build is the first whole build
+with both changes.
 
 What failed or was not checked
 ------------------------------
