@@ -274,3 +274,19 @@ release 1.2 is built.
      - low
      - The README's status says so until release 1.2 passes.
      - README.
+   * - V11
+     - With the fixes of V6 and V7, a replay of the top's ECO entered
+       rounds 3 to 5 a few picoseconds below zero on hold, and a second
+       replay ended the ECO after round 3 with hold at -0.01 ns, because
+       round 4 found no hold miss to repair.
+     - high
+     - Two causes, both in the repairs' view of the nets. The script
+       sourced the platform's wire values after loading, whose resistance
+       is five times the extraction rules', so estimated nets read slow.
+       Taking the antenna diodes off about 1,200 nets dropped those nets'
+       extraction, and with the diodes off the worst hold read -0.65 ns
+       against -0.01 ns at entry. The ECO now estimates with the layer
+       values and reads the extraction again once the diodes are off.
+     - Rounds 4 to 6 replayed with both changes: round 4 repaired 3 hold
+       endpoints, round 5 entered at +0.12 / +0.05 ns, round 6 changed
+       nothing (runs/development-1.2.rst). Release 1.2: five rounds, hold +0.028 ns at sign-off (runs/release-1.2.rst).

@@ -104,3 +104,7 @@ development-1.2,ace_top,signoff,0.226,,0.050,,0,,,"03:15 to 03:35: SIGNOFF PASS 
 eco-replay-1,ace_top,eco,,,,,,,,"ECO round 1 on the development build's database with the antenna keep-out (488d169), 4 threads: 188 cells, 9 antenna nets, one antenna round, 27 min"
 eco-replay-2,ace_top,eco,-0.13,,-0.01,,,,,"ECO rounds 1 and 2 on the development build's database with placement estimates for changed nets: round 1 194 cells, one antenna round on 4 nets; round 2 entry -0.13 / -0.01 ns (build: -1.84 / -0.02), 71 cells"
 eco-replay-3,ace_top,eco,-0.07,,-0.01,,,,,"ECO rounds 1 and 2 with both fixes (60e25c7): round 1 194 cells, one antenna round on 4 nets, 17 min at 4 threads; round 2 entry -0.07 / -0.01 ns, 72 cells, one antenna round on 1 net"
+eco-replay-4,ace_top,eco,0.15,,-0.01,,,,,"ECO from round 1 on the development build's database with the layer values (716d3fa), 4 threads: round 4 entered at +0.15 / -0.01 ns, found no hold miss with the diodes off and ended the ECO with round 3"
+eco-replay-5,ace_top,eco,0.24,,0.05,,,,,"rounds 4 to 6 of eco-replay-4 with the extraction read again once the diodes are off (8bd984d): round 4 repaired 3 hold endpoints, round 6 entered at +0.24 / +0.05 ns and changed nothing"
+release-1.2,ace_engine,signoff,0.519,,0.062,,0,815132,51152,"make signoff on a clean clone of 8bd984d, engine sign-off 07:20 to 08:02: SIGNOFF PASS 29 checks; --release 08:03 to 08:24 SIGNOFF PASS 30 checks; IR 0.082%; 37.35 mW; slowest DRC deck extra0 2,015 s"
+release-1.2,ace_top,signoff,0.235,,0.028,,0,564618,25739,"top sign-off 09:54 to 10:14: SIGNOFF PASS 30 checks; --release 10:14 to 10:32 SIGNOFF PASS 31 checks; IR 0.067%; 164.61 mW; ECO five rounds, round 6 changed nothing; make signoff 06:35:11 to 10:33:09 passed"

@@ -11,55 +11,51 @@ out 64 bits wide on an asynchronous readout clock. Four hardened engine
 partitions (`ace_engine`, four 512 x 64 frame banks each) sit in a top
 (`ace_top`) with two 256 x 64 sum memories.
 
-![Routed top with its four engines](runs/release-1.1-ace_top.png)
+![Routed top with its four engines](runs/release-1.2-ace_top.png)
 
-**Status: Release 1.1 (commit d0c0af4), signed off on the machine that
-built it, not repeated on another.** `make signoff` ran once on a clean
-clone of the release commit in an empty build folder and ended with every
-level and check passed, in 4 h 29 min. The engine and the top each gave
-SIGNOFF PASS, and SIGNOFF PASS again with `--release`. The own checks
-(scan shift, four-state reset, flat timing, clock insertion and skew,
-TopMetal2 spacing, floorplan, views and the strict antenna deck) and both
-port checks passed (runs/release-1.1.rst). The same command from a clean
-clone of 35ec888 on another machine of the same kind did not repeat it.
-The engine's DRC with the kit's extra rules, whose deck `extra4` runs flat
-on one thread, had not finished when sign-off's time-out of 180 minutes
-ended it, so the engine gave SIGNOFF FAIL, and the top's LVS, which needs a
-clean engine, failed with it. In release 1.1 that check had taken 9,322 s,
-86% of the time-out. Release 1.2 is to repeat on any machine of the kind.
-It has not been built yet.
+**Status: Release 1.2 (commit 8bd984d), signed off.** `make signoff` ran
+once on a clean clone of the release commit in an empty build folder and
+ended with every level and check passed, in 3 h 58 min. The engine and the
+top each gave SIGNOFF PASS, and SIGNOFF PASS again with `--release`. The
+own checks (scan shift, four-state reset, flat timing, clock insertion and
+skew, TopMetal2 spacing, floorplan, views and the strict antenna deck) and
+both port checks passed (runs/release-1.2.rst). Release 1.1's run did not
+repeat on another machine, where the engine's DRC deck `extra4` outran
+the time-out of 180 minutes. Both levels now have a time-out of 480
+minutes, and the slowest engine deck took 2,015 s here. Release 1.2 has
+run on one machine of the kind.
 
 ## Targets
 
-Every figure comes from release 1.1, the run of `make signoff` on commit
-d0c0af4 (runs/release-1.1.rst), unless the row names another run.
+Every figure comes from release 1.2, the run of `make signoff` on commit
+8bd984d (runs/release-1.2.rst), unless the row names another run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 115 MHz (8.695 ns) | setup slack at the slow corner: engine +0.189 ns, top +0.226 ns | runs/release-1.1.rst |
-| hold | no violation at the slow and fast corners | engine +0.068 ns, top +0.050 ns at the fast corner | runs/release-1.1.rst |
-| readout clock | 62.5 MHz, asynchronous | readout paths meet setup and hold; port register skew 0.232 ns | runs/release-1.1.rst |
-| scan shift | 25 MHz | shift mode meets setup and hold at both levels; flat shift setup +12.1 ns | runs/release-1.1.rst |
+| core clock | 115 MHz (8.695 ns) | setup slack at the slow corner: engine +0.519 ns, top +0.235 ns | runs/release-1.2.rst |
+| hold | no violation at the slow and fast corners | engine +0.062 ns, top +0.028 ns at the fast corner | runs/release-1.2.rst |
+| readout clock | 62.5 MHz, asynchronous | readout paths meet setup and hold; port register skew 0.222 ns | runs/release-1.2.rst |
+| scan shift | 25 MHz | shift mode meets setup and hold at both levels; flat shift setup +12.0 ns | runs/release-1.2.rst |
 | setup / hold uncertainty | 0.26 ns / 50 ps | in the SDC of both levels, judged by sign-off's sdc check | constraints/ |
-| port budgets | frame 3.9 ns, readout 6.4 ns, scan 40% of the shift period | constrained and sdc checks pass at both levels; port register skew at the top 0.356 ns (`clk`) and 0.232 ns (`rd_clk`) against 0.5 | runs/release-1.1.rst |
-| clock insertion delay | at most 5.1 ns over both levels | 4.865 ns at the slow corner (flat clock check) | runs/release-1.1.rst |
-| clock skew | at most 0.7 ns over both levels | `clk` 0.613 ns, `rd_clk` 0.361 ns at the slow corner (flat clock check); release 1.0 missed with 0.712 ns | runs/release-1.1.rst, runs/release-1.0.rst |
-| partition utilization | 53% | engine 54.6%, top's own area 54.4% (floorplan check) | runs/release-1.1.rst |
-| outline | about 3:2; goal at most 2,700,000 um2 engine, 12,270,000 um2 top | top 4,230.72 x 2,816.10 um (1.50:1, 11,914,131 um2), engine 1,924.32 x 1,360.80 um (2,618,615 um2); goals pass | runs/release-1.1.rst |
+| port budgets | frame 3.9 ns, readout 6.4 ns, scan 40% of the shift period | constrained and sdc checks pass at both levels; port register skew at the top 0.133 ns (`clk`) and 0.222 ns (`rd_clk`) against 0.5 | runs/release-1.2.rst |
+| clock insertion delay | at most 5.1 ns over both levels | 4.698 ns at the slow corner (flat clock check) | runs/release-1.2.rst |
+| clock skew | at most 0.7 ns over both levels | `clk` 0.552 ns, `rd_clk` 0.356 ns at the slow corner (flat clock check); release 1.0 missed with 0.712 ns | runs/release-1.2.rst, runs/release-1.0.rst |
+| partition utilization | 53% | engine 54.6%, top's own area 54.4% (floorplan check) | runs/release-1.2.rst |
+| outline | about 3:2; goal at most 2,700,000 um2 engine, 12,270,000 um2 top | top 4,230.72 x 2,816.10 um (1.50:1, 11,914,131 um2), engine 1,924.32 x 1,360.80 um (2,618,615 um2); goals pass | runs/release-1.2.rst |
 | channels between partitions | at most 50 um | 49.1 um (west and east middle channels) | scripts/check_floorplan.tcl |
-| static IR drop | engine 2.0%, top 1.0% (3% per rail) | engine 0.068%, top 0.071% | runs/release-1.1.rst |
-| routing layers | engine Metal1 to Metal5, top to TopMetal1, no TopMetal2 | no TopMetal2 shape in either GDS | runs/release-1.1.rst |
-| DRC and LVS | no violation, no waiver | engine: DRC 0 with the main and extra rules, LVS clean; top: DRC 0 with the main rules (extra rules off, as at a release of over 10,000 cells), LVS clean | runs/release-1.1.rst |
-| slew, capacitance, fanout | the library's limits | sign-off's electrical check passes at both levels | runs/release-1.1.rst |
-| antennas | the kit's rule, no waiver | sign-off's antenna check passes; stricter deck: none over 220, 4 gate shapes standing up to 206.5 (release 1.0: two at 275.6) | runs/release-1.1.rst, runs/antenna-2.rst |
+| static IR drop | engine 2.0%, top 1.0% (3% per rail) | engine 0.082%, top 0.067% | runs/release-1.2.rst |
+| routing layers | engine Metal1 to Metal5, top to TopMetal1, no TopMetal2 | no TopMetal2 shape in either GDS | runs/release-1.2.rst |
+| DRC and LVS | no violation, no waiver | engine: DRC 0 with the main and extra rules, LVS clean; top: DRC 0 with the main rules (extra rules off, as at a release of over 10,000 cells), LVS clean | runs/release-1.2.rst |
+| slew, capacitance, fanout | the library's limits | sign-off's electrical check passes at both levels | runs/release-1.2.rst |
+| antennas | the kit's rule, no waiver | sign-off's antenna check passes; stricter deck: none over 220, 6 gate shapes standing (release 1.0: two at 275.6) | runs/release-1.2.rst, runs/antenna-2.rst |
 | throughput | one frame per 1,024 cycles | 1,024 cycles per frame (bench `workload`) | runs/bench-1.rst |
 | gather rate | at least 1.1 samples per cycle | 1.70 on the workload, 1.30 at the worst geometry (bench); model worst case 1.32 | runs/gather-model.rst |
 | coordinate to sample latency | at most 9 cycles without conflicts | 8 cycles from the coordinate to the interpolated sample on every point granted at its first arbitration, in the top's twelve runs and the engine's bench (RTL); conflicted points up to 37 | runs/latency-1.rst |
-| cells | about 17,000 per engine, 11,000 top, 79,000 placed | 51,129 per engine and 25,747 in the top, 230,263 placed in all; the plan's corrected size | runs/release-1.1.rst, doc/plan.rst |
-| coverage | 90% of lines and branches | 99.3% of lines and 98.9% of branches | runs/release-1.1.rst |
-| mutants | 26 of 30 and 14 of 20 | top 26 of 30 and 18 of 20, engine 29 of 30 and 18 of 20; top 27 of 30 with the later `burst` run (`signoff run --only lock,design,bench,mutants` on commit ef58a2a's files) | runs/release-1.1.rst, runs/mutants-1.rst |
-| port check: remap table | every memory and clock gate mapped | REMAP PASS on the final netlists (18 memories, 239 clock gates) | runs/release-1.1.rst |
-| port check: result streams | sky130 and IHP bit-identical | identical on all 12 runs on the final netlists | runs/release-1.1.rst |
+| cells | about 17,000 per engine, 11,000 top, 79,000 placed | 51,152 per engine and 25,739 in the top, 230,347 placed in all; the plan's corrected size | runs/release-1.2.rst, doc/plan.rst |
+| coverage | 90% of lines and branches | 99.3% of lines and 98.9% of branches | runs/release-1.2.rst |
+| mutants | 26 of 30 and 14 of 20 | top 27 of 30 and 18 of 20, engine 29 of 30 and 18 of 20 | runs/release-1.2.rst, runs/mutants-1.rst |
+| port check: remap table | every memory and clock gate mapped | REMAP PASS on the final netlists (18 memories, 239 clock gates) | runs/release-1.2.rst |
+| port check: result streams | sky130 and IHP bit-identical | identical on all 12 runs on the final netlists | runs/release-1.2.rst |
 
 The cell count is far above the requirements' estimate of 79,000 placed
 cells. IHP SG13G2 has no full-adder cell, so each of the DFT lanes' 12 x 11
@@ -99,6 +95,13 @@ Closed:
   without antenna diodes. The routed top entered the ECO at -0.48 ns
   where the clean build had entered at -1.38 ns, and its detailed routing
   took 50 min against 2 h 51 min (runs/closure-1.rst).
+- Release 1.2: `make signoff` passed as one command from a clean checkout
+  in 3 h 58 min, with SIGNOFF PASS at both levels (and under `--release`),
+  every own check and both port checks. Decap cells fill both levels
+  (engine 2.70 nF, top 1.20 nF of its own in the development build), the
+  top's ECO needed one antenna round in round 1 and ended by itself after
+  round 5, and the ECO's round entries were read to their causes
+  (runs/release-1.2.rst, runs/development-1.2.rst).
 - Release 1.1: `make signoff` passed as one command from a clean
   checkout in 4 h 29 min, with SIGNOFF PASS at both levels (and under
   `--release`), every own check and both port checks (runs/release-1.1.rst).
@@ -135,32 +138,17 @@ Closed:
 
 Open:
 
-- Release 1.2 has not been built. Its flow changes were tried in a
-  development build of commit c46bdc0, and the two ECO fixes by replaying
-  ECO rounds on that build's database (runs/development-1.2.rst):
-  - Decap cells at both levels after routing, clear of signal Metal1. The
-    engine (81,208 decap cells, 2.70 nF) and the top (34,939 of its own,
-    1.20 nF) each gave SIGNOFF PASS, with DRC 0 and LVS pass.
-  - The ECO ended after round 4, since round 5 changed nothing, and took
-    71 min against 99.
-  - The ECO's antenna repair keeps diodes off free row space under signal
-    Metal1. Round 1 replayed needed one antenna round against five.
-  - The ECO times the nets that a round changes or adds on placement
-    estimates. Round 2 replayed entered at -0.07 ns with both fixes,
-    against -1.84 ns.
-  - No sign-off has judged a top built with the two ECO fixes. In a
-    replay of rounds 1 to 5 with both, setup settled after round 2, but
-    hold entered rounds 3 to 5 a few picoseconds below zero, where release
-    1.1's script held +0.05 ns from round 4 on. The views of both modes
-    were written and checked on the development build's data, outside its
-    make.
-- Build time. Release 1.1's `make signoff` took 4 h 29 min, against the
-  aim of about 4 h. The development build's `make signoff` passed every
-  level and check in 3 h 33 min, with release 1.1's ECO rounds, on another
-  machine and beside the replays, so it does not settle the aim.
+- The top's hold slack is +0.028 ns in release 1.2, against +0.050 ns in
+  release 1.1. The ECO's estimates still read a few hold endpoints 10 to
+  20 ps better than the next extraction, and its last round left two
+  under its margin of 0.05 ns (runs/release-1.2.rst).
+- Release 1.2 has run on one machine of the kind. The engine's slowest DRC
+  deck took 2,015 s against a time-out of 480 minutes.
+- The engine's VDD drop rose from 0.068% to 0.082% with the decap cells,
+  for a cause not traced.
 - The engine's patience is 8 (480 minutes) because deck `extra4` was still
-  running at 180 minutes on another machine, where it took 750 s in the
-  development build. The cause of that difference is not known.
+  running at 180 minutes on another machine, where it took 814 s in
+  release 1.2. The cause of that difference is not known.
 - The tree hook's balancing of the engine pins misjudges a buffer in front
   of an engine pin, which the ECO then corrects over two rounds
   (runs/clock-1.rst).
