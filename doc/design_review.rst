@@ -240,8 +240,8 @@ release 1.2 is built.
        to 480 um from their gates. Diodes are now kept off free row space
        under signal Metal1 during the repair.
      - ECO round 1 replayed on the development build's database: one
-       antenna round, against five (runs/development-1.2.rst). No whole
-       build has run with it.
+       antenna round, against five (runs/development-1.2.rst). Release
+       1.2: one antenna round on 3 nets in round 1 (runs/release-1.2.rst).
    * - V7
      - Round 2 of the top's ECO entered at -1.84 ns. Round 1 had put a
        hold buffer on ``frame_valid``, timed without its wire, which then
@@ -252,8 +252,8 @@ release 1.2 is built.
      - ECO rounds 1 and 2 replayed on the development build's database:
        round 2 entered at -0.13 ns, and at -0.07 ns with the antenna fix
        as well. In the replay of later rounds hold entered rounds 3 to 5
-       a few picoseconds below zero (runs/development-1.2.rst). No whole
-       build has run with it.
+       a few picoseconds below zero (runs/development-1.2.rst), see V11.
+       Release 1.2: round 2 entered at -0.21 / +0.04 ns.
    * - V8
      - The ECO ran a fixed six rounds, and the last two changed nothing.
      - low
@@ -265,15 +265,15 @@ release 1.2 is built.
      - ``make signoff`` took 4 h 29 min against the aim of about 4 hours.
      - low
      - The ECO's early end and its antenna and entry fixes above.
-     - Not settled. The development build's ``make signoff`` passed in
-       3 h 33 min beside other runs, with release 1.1's ECO rounds
-       (runs/development-1.2.rst).
+     - Release 1.2: ``make signoff`` passed in 3 h 58 min from a clean
+       checkout (runs/release-1.2.rst). The development build had taken
+       3 h 33 min with release 1.1's ECO rounds.
    * - V10
      - The README called release 1.1 signed off on a run that did not
        repeat on another machine.
      - low
-     - The README's status says so until release 1.2 passes.
-     - README.
+     - The README's status said so until release 1.2 passed.
+     - README, runs/release-1.2.rst.
    * - V11
      - With the fixes of V6 and V7, a replay of the top's ECO entered
        rounds 3 to 5 a few picoseconds below zero on hold, and a second

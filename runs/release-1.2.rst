@@ -116,6 +116,46 @@ and the strict antenna deck:
    STANDS Ant.b_Metal2 ratio 202.6 against 200 at (1374.080, 1173.062) in ace_engine
    ANTENNA STRICT PASS: 32 markers on 6 gate shapes, 0 over the limit (above 220 where the limit is 200), 6 standing
 
+Other sign-off figures
+----------------------
+
+From each level's ``report.json``, the own checks and the port checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - engine
+     - top
+   * - coverage, lines / branches
+     - 99.1% / 99.0%
+     - 99.3% / 98.9%
+   * - mutants, all / control
+     - 29 of 30 / 18 of 20
+     - 27 of 30 / 18 of 20
+   * - DRC markers
+     - 0 (862 rules, main and extra)
+     - 0 (590 rules, main)
+   * - LVS
+     - pass (189,940 instances, 51,500 nets)
+     - pass (75,014 instances, 25,062 nets)
+   * - utilization (floorplan check)
+     - 54.6%
+     - 54.4% of its own area
+
+.. code-block:: text
+
+   TM2 SPACING PASS: 0 TopMetal2 shapes, 0 wider than 5.0 um. No TopMetal2 shape is drawn in ace_engine
+   TM2 SPACING PASS: 0 TopMetal2 shapes, 0 wider than 5.0 um. No TopMetal2 shape is drawn in ace_top
+   IHP: 18 memories, 239 clock gates (2 RM_IHPSG13_1P_256x64_c2_bm_bist, 16 RM_IHPSG13_1P_512x64_c2_bm_bist, 239 sg13g2_slgcp_1)
+   REMAP PASS
+   run test=workload: 1030 words, 21 records, identical
+   STREAMS IDENTICAL
+
+The outline did not change (4,230.72 x 2,816.10 um for the top,
+1,924.32 x 1,360.80 um for the engine; die areas 11,914,131 and
+2,618,615 um2 in the reports).
+
 DRC decks
 ---------
 
