@@ -34,7 +34,7 @@ model-check:
 	$(PYTHON) model/test_model.py
 
 sweep:
-	$(PYTHON) model/gather_model.py --sweep
+	$(PYTHON) model/gather_model.py --sweep --jobs 4
 
 include model/murphi/Makefile.inc
 
@@ -81,19 +81,56 @@ check-floorplan-final:
 	done; \
 	exit $$status
 
-OWN_CHECKS ?= check-floorplan-final scan-shift four-state-engine four-state-top \
+OWN_CHECKS ?= sweep check-floorplan-final scan-shift four-state-engine four-state-top \
               flat-timing clock-tree-check tm2-spacing-engine tm2-spacing-top views-check \
               antenna-strict-top
 
+# A check that fails while signoff/pending lists its target is open, as the
+# sign-off command treats its own rows. A listed check that passes fails, so
+# that no row outlives its miss.
+OWN_PENDING ?= signoff/pending
+
 own-checks:
-	@failed=""; \
+	@test -f $(OWN_PENDING) || { echo "OWN CHECKS FAIL: $(OWN_PENDING) is missing"; exit 1; }
+	@failed=""; open=""; \
 	for target in $(OWN_CHECKS); do \
-	    $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	    listed=no; \
+	    grep -q "^$$target[[:space:]]" $(OWN_PENDING) && listed=yes; \
+	    if $(MAKE) --no-print-directory $$target; then \
+	        [ $$listed = yes ] && failed="$$failed $$target(passes-but-listed)"; \
+	    elif [ $$listed = yes ]; then \
+	        open="$$open $$target"; \
+	    else \
+	        failed="$$failed $$target"; \
+	    fi; \
 	done; \
 	if [ -n "$$failed" ]; then echo "OWN CHECKS FAIL:$$failed"; exit 1; fi; \
+	if [ -n "$$open" ]; then echo "OWN CHECKS OPEN:$$open, listed in $(OWN_PENDING)"; exit 0; fi; \
 	echo "OWN CHECKS PASS"
 
-own-checks-selftest: scan-shift-selftest four-state-selftest flat-timing-selftest tm2-spacing-selftest \
+.PHONY: own-check-pass own-check-fail own-checks-pending-selftest
+
+own-check-pass:
+	@true
+
+own-check-fail:
+	@false
+
+own-checks-pending-selftest:
+	mkdir -p build/own_checks
+	printf 'own-check-fail  listed miss\n' >build/own_checks/pending_fail
+	printf 'own-check-pass  listed but met\n' >build/own_checks/pending_pass
+	: >build/own_checks/pending_empty
+	$(MAKE) --no-print-directory own-checks OWN_CHECKS="own-check-pass" OWN_PENDING=build/own_checks/pending_empty \
+	    | grep -q "^OWN CHECKS PASS"
+	$(MAKE) --no-print-directory own-checks OWN_CHECKS="own-check-pass own-check-fail" OWN_PENDING=build/own_checks/pending_fail \
+	    | grep -q "^OWN CHECKS OPEN: own-check-fail"
+	! $(MAKE) --no-print-directory own-checks OWN_CHECKS="own-check-fail" OWN_PENDING=build/own_checks/pending_empty
+	! $(MAKE) --no-print-directory own-checks OWN_CHECKS="own-check-pass" OWN_PENDING=build/own_checks/pending_pass
+	! $(MAKE) --no-print-directory own-checks OWN_CHECKS="own-check-pass" OWN_PENDING=build/own_checks/missing
+	@echo "OWN CHECKS PENDING SELFTEST PASS"
+
+own-checks-selftest: own-checks-pending-selftest scan-shift-selftest four-state-selftest flat-timing-selftest tm2-spacing-selftest \
                      compare-place-selftest views-check-selftest latency-check-selftest \
                      antenna-strict-selftest decap-capacitance-selftest deck-times-selftest
 
@@ -163,13 +200,16 @@ signoff:
 	    $(MAKE) --no-print-directory deck-times >build/logs/deck_times.log 2>&1 || failed="$$failed deck-times"; \
 	    grep -h "DECK TIMES" build/logs/deck_times.log; \
 	    $(MAKE) --no-print-directory own-checks OWN_CHECKS="$(filter-out antenna-strict-top,$(OWN_CHECKS))" \
-	        || failed="$$failed own-checks"; \
+	        2>&1 | tee build/logs/own_checks.log; \
+	    [ $${PIPESTATUS[0]} -eq 0 ] || failed="$$failed own-checks"; \
+	    open=$$(sed -n 's/^OWN CHECKS OPEN:\(.*\), listed in .*/\1/p' build/logs/own_checks.log); \
 	    wait $$antenna || failed="$$failed antenna-strict-top"; \
 	    tail -n 2 build/logs/antenna_strict_top.log; \
 	    wait $$ports || failed="$$failed port-checks"; \
 	    grep -h "REMAP\|STREAMS\|port check failed" build/logs/port_checks.log | tail -n 4; \
 	fi; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	if [ -n "$$open" ]; then echo "make signoff: no level or check failed; open, listed in signoff/pending:$$open"; exit 0; fi; \
 	echo "make signoff: every level and check passed"
 
 # FLOORPLAN AND SCAN TARGETS

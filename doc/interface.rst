@@ -311,7 +311,9 @@ engines finish.
      - bin of the frame, or the bin dumped
    * - ``[31]``
      - abort
-     - first header after a core reset
+     - first header to reach the host after a core reset. Until a record
+       written after the reset has been taken at the port, a readout reset
+       that drops the flagged record sets the flag again on the next header.
    * - ``[30]``
      - repeat
      - dump record sent again after a readout reset
@@ -351,11 +353,12 @@ bin is cleared only once the last word of the dump record has been taken
 at the readout port. Until then no later frame or dump is merged, so a
 frame that follows the dump counts fully in the next dump of its bin.
 
-If a readout reset loses the dump record, or comes before the core has
-learned that its last word was taken, the dump is sent again with the same
-sequence number, the repeat flag set and the bin not yet cleared. A host
-that has already received a complete record with that sequence number
-discards the repeat.
+If a readout reset loses the dump record, the dump is sent again with the
+same sequence number, the repeat flag set and the bin not yet cleared. A
+readout reset less than one ``clk`` cycle after the last word was taken can
+still cause a repeat, because the reset can reach the core ahead of the
+count of records taken. A later one never does. A host that has already
+received a complete record with that sequence number discards the repeat.
 
 Where requests meet
 -------------------
@@ -391,8 +394,10 @@ Resets
 
 Both resets are asserted asynchronously and released through a
 synchronizer in their own domain. Each must be held low for at least two
-cycles of its own clock. Nothing else needs to run during a reset. After
-the release both clocks must run for the start-up sequence below to end.
+cycles of its own clock. Nothing else needs to run during a reset.
+``frame_ready`` does not wait for ``rd_clk`` after a core reset. Records
+wait in the engines until the FIFO's flush handshake has ended, and the
+readout side resumes once ``rd_clk`` runs.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~
@@ -402,14 +407,20 @@ configuration returns to its reset values, the engines drop their frames,
 and sequence numbers start again at 0. ``frame_ready`` is low during the
 reset and while both sum memories are cleared (256 cycles). It rises
 after the 259th rising edge of ``clk`` that follows the release of
-``rst_n``, so the first beat transfers on the 260th edge, or on the 261st
-when the release falls in the reset synchronizer's setup window. The
-result FIFO is emptied, and the readout side is told through a handshake
-(see `Result FIFO reset`_). The readout port keeps running: a record of
-which some words have already been presented is completed with words of
-value 0, with ``result_last`` on its last word, so that valid/ready and the
-record length always hold. The first header after a core reset has the
-abort flag set.
+``rst_n``, whether ``rd_clk`` runs or not, so the first beat transfers on
+the 260th edge, or on the 261st when the release falls in the reset
+synchronizer's setup window. The result FIFO is emptied, and the readout
+side is told through a handshake (see `Result FIFO reset`_). The readout
+port keeps running: a record of which some words have already been
+presented is completed with words of value 0, with ``result_last`` on its
+last word, so that valid/ready and the record length always hold. The
+readout side reads on until the flush request has passed its
+synchronizer, so up to three more words of the old records can come out
+after the reset, or after ``rd_clk`` restarts if it was stopped. They can
+include the header of the next old record (abort 0), and that record is
+then completed with words of value 0 as well. The first header that
+reaches the host after a core reset has the abort flag set, whatever
+readout resets come before it (see `Result records`_).
 
 Readout reset alone
 ~~~~~~~~~~~~~~~~~~~
@@ -422,9 +433,10 @@ and the FIFO has been cleared. Frames and dumps back up to ``frame_ready``
 and none is dropped. Every header carries the running count of lost records, so the host
 finds the records lost between two headers that it received as the
 difference of their counts, even when a header itself was lost. The count
-is an upper bound: it includes a record whose last word was taken just
-before the reset but not yet reported to the core, and a dump counts once
-for each time it is lost. A dump among the lost records is sent again, as
+is an upper bound: it includes a record whose last word was taken less
+than one ``clk`` cycle before the reset, since the reset can reach the core
+ahead of the count of records taken, and a dump counts once for each time
+it is lost. A reset later than that never counts a taken record. A dump among the lost records is sent again, as
 described under `Dumps`_.
 
 Result FIFO reset
@@ -439,8 +451,9 @@ withdraws the acknowledge, and each side waits two cycles of its own clock
 before it uses the other's pointer again. Only then does the core side
 write and the readout side read.
 
-After a core reset the readout port resumes within 300 ``clk`` cycles
-and 12 ``rd_clk`` cycles once both clocks run.
+After a core reset, a record written after the release can reach the
+result port once 300 ``clk`` cycles and 12 ``rd_clk`` cycles, whichever ends
+later, have passed with both clocks running.
 
 Scan
 ----

@@ -4,9 +4,10 @@
 scan_replace
 
 # PORTS
-# Frame ports on the west edge and result ports on the east edge, each
-# centred on the channel between the engines on that side, alternating
-# Metal3 and Metal5 a track apart. Test ports and rst_n sit on the south edge
+# Frame ports on the west edge and result ports on the east edge, each row
+# centred on the die's height, alternating Metal3 and Metal5 a track apart.
+# The middle channel lies a little above that centre, so the lowest pins of
+# each row face the south engines. Test ports and rst_n sit on the south edge
 # below the spine, and clk at the south-west corner.
 source $::env(ACE_FLOW)/common/ports.tcl
 set block [ord::get_db_block]

@@ -29,6 +29,7 @@ module ace_result_write (
     reg [1:0]  settle;
     reg        record_open;
     reg        abort;
+    reg        delivered;
     reg [15:0] lost;
 
     // OCCUPANCY
@@ -110,6 +111,7 @@ module ace_result_write (
             dropping    <= 1'b0;
             kept        <= 1'b0;
             abort       <= 1'b1;
+            delivered   <= 1'b0;
             lost        <= 16'd0;
         end else begin
             written <= flush_clear ? 2'd0 : written_next;
@@ -122,8 +124,16 @@ module ace_result_write (
                 dropping <= 1'b0;
             else if (!running && (record_open || word_valid))
                 dropping <= 1'b1;
-            if (write_enable && word_header)
+
+            // The abort flag stays pending until a record written since the core
+            // reset is reported taken, so a flush that drops its header sets it again.
+            if (running && taken != 2'd0)
+                delivered <= 1'b1;
+            if (flush_start && !delivered)
+                abort <= 1'b1;
+            else if (write_enable && word_header)
                 abort <= 1'b0;
+
             lost <= lost_sum;
         end
     end
