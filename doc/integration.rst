@@ -295,9 +295,16 @@ pin centres on the edge, in um from the die origin, as placed by
      - Metal2 and Metal4, alternating
      - x 2,111.52 to 2,120.64
 
-The frame and result pins face the middle channels between the engines,
-and ``rst_n`` and the scan pins sit at the spine's south end between the
-two sum memories. ``make views-check`` compares these pins in the LEF with
+Each row of frame or result pins is centred on the die's height. The
+middle channel between the engines runs from y 1,402.38 to 1,451.52, a
+little above that centre. The 52 lowest frame pins (y 1,380.54 to
+1,401.96: ``frame_valid``, ``frame_last``, ``frame_config`` and
+``frame_data[48:0]``) therefore face ``u_engine_2``, and the 21 lowest
+result pins (y 1,393.56 to 1,401.96: ``rd_rst_n``, ``result_ready``,
+``result_valid``, ``result_last`` and ``result_data[16:0]``) face
+``u_engine_3``. The other frame and result pins face the channel. ``rst_n``
+and the scan pins sit at the spine's south end between the two sum
+memories. ``make views-check`` compares these pins in the LEF with
 the routed database and the GDS.
 
 Clocks

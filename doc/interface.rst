@@ -313,7 +313,9 @@ engines finish.
      - abort
      - first header to reach the host after a core reset. Until a record
        written after the reset has been taken at the port, a readout reset
-       that drops the flagged record sets the flag again on the next header.
+       that drops the flagged record, even after its header was taken, sets
+       the flag again on the next header. So can a readout reset less than
+       one ``clk`` cycle after the last word of the first record was taken.
    * - ``[30]``
      - repeat
      - dump record sent again after a readout reset

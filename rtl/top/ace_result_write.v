@@ -126,10 +126,11 @@ module ace_result_write (
                 dropping <= 1'b1;
 
             // The abort flag stays pending until a record written since the core
-            // reset is reported taken, so a flush that drops its header sets it again.
+            // reset is reported taken, so a flush that drops its record sets it
+            // again. A count that arrives with the flush still counts, as for lost.
             if (running && taken != 2'd0)
                 delivered <= 1'b1;
-            if (flush_start && !delivered)
+            if (flush_start && !delivered && taken == 2'd0)
                 abort <= 1'b1;
             else if (write_enable && word_header)
                 abort <= 1'b0;
