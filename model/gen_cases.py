@@ -318,8 +318,12 @@ def case_core_reset_words():
     for k in range(model.DUMP_LENGTH):
         commands += packet([(ADDR_DUMP, k % 8)])
         commands.append(segment_command())
-    commands[-1] = end_command()
-    return commands
+
+    # Abort flag on a lost first header
+    setup = packet(geometry_writes((64.5, 64.5), radii=radii) + [(ADDR_BIN, 0)])
+    commands += setup + [frame_command(k) for k in range(6)] + [segment_command()]
+    commands += setup + [frame_command(k) for k in (6, 7)]
+    return commands + [end_command()]
 
 
 def case_reset_core():

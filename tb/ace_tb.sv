@@ -209,6 +209,11 @@ module ace_tb;
     int          zero_filled_records = 0;
     int          torn_records = 0;
     int          run_records = 0;         // records of the run received whole
+    real         run_delivered_ns = -1.0; // first of them, or -1 if the core has not seen one
+    bit          delivery_confirmed = 0;  // a header has shown that the core saw it
+    int          abort_set_checks = 0;
+    int          abort_clear_checks = 0;
+    int          abort_free_checks = 0;
 
     // READY CONTROL STATE
     int  ready_mode = READY_ALWAYS;
@@ -217,6 +222,7 @@ module ace_tb;
     bit  hold_armed = 0;
     bit  backlog_hold = 0;
     bit  burst_hold = 0;
+    bit  header_hold = 0;
     bit  hold_active = 0;
     int  hold_run = 0;
     int  hold_position = 0;
@@ -834,6 +840,7 @@ module ace_tb;
         int  lost_extra;
         int  run_resets;
         int  missed;
+        int  abort_want;
         bit  just_taken;
         bit  old;
         bit  switched;
@@ -867,6 +874,8 @@ module ace_tb;
             run_seen_header = 0;
             run_lost = 0;
             run_records = 0;
+            run_delivered_ns = -1.0;
+            delivery_confirmed = 0;
             switched = 1;
         end
 
@@ -877,6 +886,7 @@ module ace_tb;
         global_index = segment_first_record[seg] + number;
         want = expected[record_line[global_index]][63:0];
         mask = '1;
+        mask[31] = 1'b0;
         mask[15:0] = '0;
         resets = resets_since_header;
         repeat_flag = header[30];
@@ -888,9 +898,6 @@ module ace_tb;
         end else begin
             // Header after a readout reset
             mask[30] = 1'b0;
-            // The abort flag belongs to the first header written after the core reset, which
-            // the readout reset may have taken away, so it is not judged on a repeat of it.
-            if (!run_seen_header || number == 0) mask[31] = 1'b0;
             if (record_kind[global_index] == 1 && repeat_flag) fail("repeat flag on a frame record");
             // Records from accounted on were neither received whole nor counted as lost yet.
             if (number < accounted) begin
@@ -909,6 +916,45 @@ module ace_tb;
 
         if ((header & mask) !== (want & mask))
             fail($sformatf("header %h, expected %h (mask %h)", header, want, mask));
+
+        // Abort flag
+        // A readout reset sets the flag again until a record of the run has been taken whole.
+        // Either value is accepted when that record ended within LOSS_WINDOW before the reset,
+        // because its count may not have reached the core, and the header then tells which.
+        if (!run_seen_header)
+            abort_want = 1;
+        else if (resets == 0)
+            abort_want = 0;
+        else if (run_delivered_ns < 0.0)
+            abort_want = 1;
+        else if (!delivery_confirmed && first_reset_ns - run_delivered_ns <= LOSS_WINDOW)
+            abort_want = -1;
+        else
+            abort_want = 0;
+
+        case (abort_want)
+            1: begin
+                abort_set_checks++;
+                if (!header[31] && !run_seen_header)
+                    fail($sformatf("first header %h taken in run %0d has no abort flag", header, run));
+                else if (!header[31])
+                    fail($sformatf("header %h has no abort flag, although no record of run %0d was taken whole before the readout reset",
+                                   header, run));
+            end
+            0: begin
+                abort_clear_checks++;
+                if (header[31])
+                    fail($sformatf("abort flag in header %h, expected clear %s", header,
+                                   resets == 0 ? "without a readout reset since the last header" :
+                                   "once a record of the run was taken whole"));
+                if (resets > 0) delivery_confirmed = 1;
+            end
+            default: begin
+                abort_free_checks++;
+                if (header[31]) run_delivered_ns = -1.0;
+                else delivery_confirmed = 1;
+            end
+        endcase
 
         // Lost count against the run's last header
         // The first header of a run is judged against a count of 0, with every readout reset
@@ -941,7 +987,8 @@ module ace_tb;
         if (presented_last !== 1'b0) fail("result_last high on a header");
 
         if (trace)
-            $display("[%0.3f] header %h run %0d local %0d after %0d readout resets", $realtime, header, run, number, resets);
+            $display("[%0.3f] header %h run %0d local %0d after %0d readout resets, abort %s", $realtime, header, run,
+                     number, resets, abort_want > 0 ? "set" : abort_want == 0 ? "clear" : "free");
         if (repeat_flag) repeats_seen++;
         in_record = 1;
         current_index = number;
@@ -992,6 +1039,7 @@ module ace_tb;
             if (current_index + 1 > accounted) accounted = current_index + 1;
             complete_serial++;
             if (!zero_ok) run_records++;
+            if (!zero_ok && run_delivered_ns < 0.0) run_delivered_ns = $realtime;
             if (trace) $display("[%0.3f] record %0d complete", $realtime, current_index);
             if (!zero_ok) record_end_ns[current_run * 65536 + current_index] = $realtime;
         end
@@ -1082,7 +1130,7 @@ module ace_tb;
                 if (ready_mode == READY_STALLS && ready_stall_left == 0) stall_at_boundary(first_stall_done);
             end
 
-            if ((hold_armed && hold_active) || backlog_hold || burst_hold) begin
+            if ((hold_armed && hold_active) || backlog_hold || burst_hold || header_hold) begin
                 ready_next = 0;
             end else if (ready_stall_left > 0) begin
                 ready_stall_left--;
@@ -1318,7 +1366,7 @@ module ace_tb;
     // reset, so positions 0 to 49 are covered in both modes. Frame records cover positions 50
     // to their end, with result_ready high at even and held low at odd positions, and the
     // first two frame segments take positions 0 and 1. The remaining frame segments are left
-    // out to keep the run short.
+    // out to keep the run short, and the last two segments belong to lost_header_test.
     task automatic core_reset_words_test();
         int  schedule_segment [$];
         int  schedule_position [$];
@@ -1350,7 +1398,7 @@ module ace_tb;
 
         frame_index = 0;
         dump_index = 0;
-        for (int s = 0; s < segment_count; s++) begin
+        for (int s = 0; s < segment_count - 2; s++) begin
             if (segment_records[s] == 0) continue;
             first = segment_first_record[s];
             if (record_kind[first] == 1) begin
@@ -1418,6 +1466,64 @@ module ace_tb;
                 (covered_high[k] == 0 && covered_low[k] == 0))
                 fail($sformatf("word position %0d of a record got no core reset in some mode", k));
         if (zero_filled_records == 0) fail("no record was completed with zeros after a core reset");
+    endtask
+
+    // ABORT FLAG ON A LOST FIRST HEADER
+    // The case ends with a segment of six frames and one of two. Two readout resets cut frame
+    // records of the first, and a core reset at word 4 of its record 5 starts the second. The
+    // first header of the second is presented with result_ready low and lost to a readout reset,
+    // so the header of record 1 must carry the abort flag and a lost count of 1.
+    task automatic wait_record_word(input int run, input int index, input int word);
+        while (!(current_run == run && in_record && current_index == index && position >= word + 1)) begin
+            if (current_run == run && current_index > index)
+                fail($sformatf("record %0d of run %0d was not received", index, run));
+            rd_poll();
+        end
+    endtask
+
+    task automatic lost_header_test();
+        int first;
+        int run;
+        int filled;
+
+        first = segment_count - 2;
+        if (first < 0 || segment_frames[first] != 6 || segment_records[first] != 6 ||
+            segment_frames[first + 1] != 2 || segment_records[first + 1] != 2)
+            fail("the case does not end with segments of six and two frames");
+
+        // Two cut frame records
+        core_reset(2, first);
+        run = core_resets - 1;
+        wait_record_word(run, 2, 20);
+        readout_reset(2);
+        wait_record_word(run, 4, 20);
+        readout_reset(2);
+
+        // Core reset at word 4 of record 5
+        wait_record_word(run, 5, 4);
+        if (run_lost != 2) fail($sformatf("lost count %0d on record 5 after two cut records", run_lost));
+        filled = zero_filled_records;
+        core_reset(2, first + 1);
+        while (in_record) rd_poll();
+        if (zero_filled_records == filled) fail("record 5 was not completed with zeros after the core reset");
+
+        // First header presented, not taken
+        run = core_resets - 1;
+        header_hold = 1;
+        while (!presented_valid) rd_poll();
+        if (presented_core_resets != core_resets || presented_data[63:60] != 4'd1 ||
+            presented_data[51:36] != 16'd0 || !presented_data[31] || presented_data[15:0] != 16'd0)
+            fail($sformatf("header %h presented after the core reset, expected record 0 with abort and lost 0",
+                           presented_data));
+        repeat (8) rd_poll();
+        readout_reset(2);
+        header_hold = 0;
+
+        // Record 1 carries the abort flag
+        wait_record_word(run, 1, 0);
+        if (run_lost != 1) fail($sformatf("lost count %0d on record 1 after its record 0 was lost", run_lost));
+        wait_run_done(run);
+        $display("abort flag on record 1 after record 0 was lost, lost count %0d", run_lost);
     endtask
 
     // CORE RESETS IN MID TRAFFIC
@@ -1767,7 +1873,10 @@ module ace_tb;
                                    dump_schedule_done));
                 if (repeats_seen == 0) fail("no dump was sent again after a readout reset");
             end
-            "core_reset_words": core_reset_words_test();
+            "core_reset_words": begin
+                core_reset_words_test();
+                lost_header_test();
+            end
             "burst": burst_test();
             "reset_core": reset_core_test();
             "reset_readout": begin
@@ -1817,6 +1926,8 @@ module ace_tb;
         report_latency();
         if (test_name == "geometry_center") check_gather_cycles();
 
+        $display("abort flags judged set %0d, clear %0d, free near a readout reset %0d",
+                 abort_set_checks, abort_clear_checks, abort_free_checks);
         $display("words %0d, beats %0d, core resets %0d, readout resets %0d, stall cycles %0d",
                  words_taken, beats_taken, core_resets, readout_resets, stall_cycles);
         $display("BENCH PASS");
