@@ -43,10 +43,15 @@ that covers it.
        sum always conflict, giving 1.04 to 1.10 samples per cycle.
      - high
      - Four-entry issue window per port; the arbiter grants the oldest
-       disjoint pair. No geometry range is excluded.
+       disjoint pair. No geometry range is excluded. Degenerate maps whose
+       points all lie on a word-column crossing still gather below 1.1
+       (worst found 1.073), which stands as a listed miss in
+       ``signoff/pending``. Their gather still fits the 3,072 cycles
+       that an engine has per frame.
      - Gather model sweep over a quarter-pixel grid of centres, small and
-       wide ring sets and ellipses; bench runs ``geometry_worst`` and
-       ``geometry_center``.
+       wide ring sets, ellipses, degenerate and skewed maps, and three
+       register settings counted on the RTL; bench runs ``geometry_worst``
+       (the worst circle) and ``geometry_center``.
    * - R4
      - ``rst_n`` while word 41 of a record waits at the port with
        ``result_ready`` low. The rest of the record never exists, so valid

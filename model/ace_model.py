@@ -173,6 +173,27 @@ def geometry_config(**geometry):
     return config
 
 
+def register_writes(center_x, center_y, transform, radius):
+    """Register writes of a geometry given as raw register values."""
+    if len(radius) != RINGS:
+        raise ValueError(f"{len(radius)} radii, expected {RINGS}")
+    if not all(0 <= v <= 0xFFFF for v in [center_x, center_y] + list(radius)):
+        raise ValueError("centre and radius registers are unsigned 16-bit values")
+    if not all(-0x8000 <= t <= 0xFFFF for t in transform):
+        raise ValueError("transform registers are 16-bit values")
+    writes = [(ADDR_CENTER_X, center_x), (ADDR_CENTER_Y, center_y)]
+    writes += [(ADDR_T00 + i, t) for i, t in enumerate(transform)]
+    writes += [(ADDR_RADIUS + r, value) for r, value in enumerate(radius)]
+    return [(address, data & 0xFFFF) for address, data in writes]
+
+
+def register_config(**registers):
+    config = Config()
+    for address, data in register_writes(**registers):
+        config.write(config_word(address, data))
+    return config
+
+
 # SAMPLE POINTS
 
 def sample_points(config):

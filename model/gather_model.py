@@ -6,6 +6,7 @@ The geometry sweep is run with python3 model/gather_model.py --sweep.
 
 import argparse
 import itertools
+import math
 import sys
 import time
 from multiprocessing import Pool
@@ -214,16 +215,127 @@ def sweep_sets(stride=1):
     equal_centers = EQUAL_CENTERS + [c for c in grid_centers(4) if c not in EQUAL_CENTERS]
     sets["d equal radii"] = [dict(center=c, radii=[r] * RINGS)
                              for c in equal_centers for r in EQUAL_RADII]
+    sets["e degenerate"] = degenerate_geometries()
+    sets["f skewed"] = skewed_geometries()
+    sets["g named"] = NAMED_GEOMETRIES
     return sets
+
+
+# DEGENERATE AND SKEWED MAPS
+
+# Raw register values. A centre x of 0x0700 to 0x07FF puts the line at xi = 7,
+# where a point reads word columns 0 and 1 of both rows and claims all four banks.
+DEGENERATE_CENTER_X = [0x06C0, 0x06FF, 0x0700, 0x0740, 0x0780, 0x07C0, 0x07FF, 0x0800,
+                       0x0840, 0x3F80]
+DEGENERATE_CENTER_Y = [0x3E00 + 0x20 * i for i in range(33)]
+DEGENERATE_X_ROWS = [(0, 0), (0x0028, 0), (0, 0x0028)]
+DEGENERATE_Y_ROWS = [(round(0x4000 * math.cos(math.radians(a))),
+                      round(0x4000 * math.sin(math.radians(a))))
+                     for a in (0.0, 22.5, 45.0, 67.5, 90.0)]
+DEGENERATE_RADII = [[0x3F00 - 13 * r for r in range(RINGS)],
+                    [0x3E00 - 13 * r for r in range(RINGS)],
+                    [0x3C00 - 13 * r for r in range(RINGS)],
+                    [0x3E00 - 0x40 * r for r in range(RINGS)],
+                    [0x3000] * RINGS,
+                    [0x0280 * (r + 1) for r in range(RINGS)]]
+
+SKEW_SEED = 20250311
+SKEW_RUNS = 12000
+
+NAMED_GEOMETRIES = [
+    dict(name="column line", registers=dict(
+        center_x=0x0780, center_y=0x3FC8, transform=[0x0028, 0, 0x4000, 0],
+        radius=[0x3E00 - 13 * r for r in range(RINGS)])),
+    dict(name="row line", registers=dict(
+        center_x=0x0780, center_y=0x4000, transform=[0x0028, 0, 0, 0x4000],
+        radius=[0x3C00 - 13 * r for r in range(RINGS)])),
+    dict(name="skewed", registers=dict(
+        center_x=0x2856, center_y=0x4533, transform=[13101, 2925, -13947, 9604],
+        radius=[0x2883] * RINGS)),
+]
+
+
+def degenerate_geometries():
+    geometries = []
+    for radius in DEGENERATE_RADII:
+        for x_row in DEGENERATE_X_ROWS:
+            for y_row in DEGENERATE_Y_ROWS:
+                for center_y in DEGENERATE_CENTER_Y:
+                    for center_x in DEGENERATE_CENTER_X:
+                        registers = dict(center_x=center_x, center_y=center_y,
+                                         transform=list(x_row + y_row), radius=radius)
+                        geometries.append(dict(registers=registers))
+    return geometries
+
+
+def skewed_geometries(runs=SKEW_RUNS, seed=SKEW_SEED):
+    """Random transforms, every third one a shear, with radii scaled to the frame."""
+    rng = np.random.default_rng(seed)
+    geometries = []
+    for i in range(runs):
+        if i % 3 == 2:
+            t00, t11 = (int(v) for v in rng.integers(0x2000, 0x6000, 2) * rng.choice([-1, 1], 2))
+            shear = int(rng.integers(-0x8000, 0x8000))
+            transform = [t00, shear, 0, t11] if rng.integers(2) else [t00, 0, shear, t11]
+        else:
+            transform = [int(v) for v in rng.integers(-0x8000, 0x8000, 4)]
+        center = rng.uniform(16.0, 112.0, 2)
+        reach = rng.uniform(8.0, 64.0)
+        gain = max(math.hypot(transform[0], transform[1]),
+                   math.hypot(transform[2], transform[3])) / 0x4000
+        largest = min(reach / max(gain, 1e-3), 0xFFFF / 256)
+        kind = int(rng.integers(3))
+        if kind == 0:
+            radii = [largest] * RINGS
+        elif kind == 1:
+            radii = [largest * (r + 1) / RINGS for r in range(RINGS)]
+        else:
+            radii = [largest * (1 - 0.004 * r) for r in range(RINGS)]
+        registers = dict(center_x=int(round(center[0] * 256)), center_y=int(round(center[1] * 256)),
+                         transform=transform, radius=[int(r * 256) for r in radii])
+        geometries.append(dict(registers=registers))
+    return geometries
+
+
+def geometry_config(geometry):
+    if "registers" in geometry:
+        return model.register_config(**geometry["registers"])
+    return model.geometry_config(**geometry)
 
 
 def run_geometry(args):
     geometry, ring_bubble = args
-    result = simulate(model.geometry_config(**geometry), ring_bubble=ring_bubble)
+    result = simulate(geometry_config(geometry), ring_bubble=ring_bubble)
     return result.cycles, result.combine_slack, result.combine_waits
 
 
+def describe_radii(radius):
+    if len(set(radius)) == 1:
+        return f"24 radii of 0x{radius[0]:04X}"
+    step = radius[1] - radius[0]
+    if all(b - a == step for a, b in zip(radius, radius[1:])):
+        start = radius[0]
+        if step < 0:
+            return f"radius[r] 0x{start:04X} - {-step} r"
+        if start == step:
+            return f"radius[r] 0x{step:04X} (r + 1)"
+        return f"radius[r] 0x{start:04X} + {step} r"
+    return f"radii 0x{radius[0]:04X} to 0x{radius[-1]:04X}"
+
+
+def describe_registers(registers):
+    center_x, center_y = registers["center_x"], registers["center_y"]
+    transform = " ".join(str(model.signed16(t)) for t in registers["transform"])
+    return (f"centre 0x{center_x:04X} 0x{center_y:04X} ({center_x / 256:g}, {center_y / 256:g} px), "
+            f"t00 t01 t10 t11 {transform}, {describe_radii(registers['radius'])}")
+
+
 def describe(geometry):
+    if "registers" in geometry:
+        text = describe_registers(geometry["registers"])
+        if "name" in geometry:
+            text = f"{geometry['name']}: {text}"
+        return text
     text = f"centre ({geometry['center'][0]:g}, {geometry['center'][1]:g})"
     scale = geometry.get("scale", (1.0, 1.0))
     if tuple(scale) != (1.0, 1.0):
@@ -240,6 +352,7 @@ def sweep(stride, jobs, ring_bubble):
     sets = sweep_sets(stride)
     rows = []
     overall = None
+    named = []
     started = time.time()
     with Pool(jobs) as pool:
         for name, geometries in sets.items():
@@ -255,6 +368,8 @@ def sweep(stride, jobs, ring_bubble):
                          describe(geometries[worst]), time.time() - set_started))
             if overall is None or max(cycles) > overall[0]:
                 overall = (max(cycles), name, geometries[worst])
+            if name == "g named":
+                named = list(zip(geometries, cycles))
     elapsed = time.time() - started
 
     print(f"stride {stride}, ring bubble {'on' if ring_bubble else 'off'}, {jobs} jobs")
@@ -263,11 +378,16 @@ def sweep(stride, jobs, ring_bubble):
     for name, runs, worst_rate, worst_cycles, median, below, slack, waits, text, seconds in rows:
         print(f"{name:16s} {runs:5d} {worst_rate:6.3f} {worst_cycles:6d} {median:6.3f} "
               f"{below:5d} {slack:5d} {waits:5d} {seconds:6.1f}  {text}")
+    for geometry, cycles in named:
+        print(f"{geometry['name']}: {SAMPLES / cycles:.3f} samples per cycle, {cycles} cycles")
     cycles, name, geometry = overall
     print(f"overall worst: {SAMPLES / cycles:.3f} samples per cycle, {cycles} cycles, "
           f"set {name}, {describe(geometry)}")
+    runs = sum(row[1] for row in rows)
+    below = sum(row[5] for row in rows)
+    print(f"{below} of {runs} geometries below {MIN_RATE} samples per cycle")
     print(f"sweep time {elapsed:.1f} s")
-    return overall
+    return below
 
 
 # REORDER STORE
@@ -337,24 +457,41 @@ def main(argv=None):
     parser.add_argument("--scale", type=float, nargs=2, default=(1.0, 1.0))
     parser.add_argument("--angle", type=float, default=0.0)
     parser.add_argument("--radius", type=float, nargs="+", help="one radius or all 24")
+    parser.add_argument("--registers", type=lambda v: int(v, 0), nargs=6,
+                        metavar=("CENTER_X", "CENTER_Y", "T00", "T01", "T10", "T11"),
+                        help="raw register values instead of the geometry in pixels")
+    parser.add_argument("--radius-registers", type=lambda v: int(v, 0), nargs="+",
+                        help="one raw radius register or all 24, with --registers")
     args = parser.parse_args(argv)
 
     if args.sweep:
-        sweep(args.stride, args.jobs, args.ring_bubble)
+        below = sweep(args.stride, args.jobs, args.ring_bubble)
         report_store()
-        return 0
+        return 1 if below else 0
     if args.store:
         report_store()
         return 0
 
-    radii = args.radius or SMALL_RADII
+    if args.registers:
+        radii = args.radius_registers or [0x0200 * (r + 1) for r in range(RINGS)]
+    else:
+        radii = args.radius or SMALL_RADII
     if len(radii) == 1:
         radii = radii * RINGS
     if len(radii) != RINGS:
         parser.error("give one radius or 24")
-    geometry = dict(center=tuple(args.center), scale=tuple(args.scale), angle=args.angle,
-                    radii=radii)
-    result = simulate(model.geometry_config(**geometry), ring_bubble=args.ring_bubble)
+    if args.registers:
+        center_x, center_y, *transform = args.registers
+        geometry = dict(registers=dict(center_x=center_x, center_y=center_y,
+                                       transform=transform, radius=radii))
+    else:
+        geometry = dict(center=tuple(args.center), scale=tuple(args.scale), angle=args.angle,
+                        radii=radii)
+    try:
+        config = geometry_config(geometry)
+    except ValueError as error:
+        parser.error(str(error))
+    result = simulate(config, ring_bubble=args.ring_bubble)
     print(f"{describe(geometry)}: {result.cycles} cycles, {result.rate:.3f} samples per cycle, "
           f"cycles with 0/1/2 grants {result.grants_per_cycle}, "
           f"combine slack {result.combine_slack}, waits {result.combine_waits}")

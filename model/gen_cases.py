@@ -37,7 +37,7 @@ TESTS = ["workload", "geometry_worst", "geometry_center", "config", "stalls", "d
 # Cases whose frames the testbench times against the gather cycle model
 GATHER_TIMED = ["geometry_center"]
 
-# Worst geometry of the gather sweep (python3 model/gather_model.py --sweep)
+# Worst circle of the gather sweep, set d (python3 model/gather_model.py --sweep)
 WORST_GEOMETRY = dict(center=(64.0, 64.0), radii=[48.5] * RINGS)
 WORST_CYCLES = 2328
 

@@ -369,6 +369,25 @@ def test_gather_worst_geometry():
     assert result.cycles == gen_cases.WORST_CYCLES
 
 
+def test_gather_named_geometries():
+    # register settings whose arbiter cycles were counted on the RTL
+    expected = {"column line": 2836, "row line": 2791, "skewed": 2400}
+    for geometry in gather_model.NAMED_GEOMETRIES:
+        config = gather_model.geometry_config(geometry)
+        result = gather_model.simulate(config, keep_grants=True)
+        check_grants(config, result)
+        assert result.cycles == expected[geometry["name"]]
+
+
+def test_register_config():
+    pixels = model.geometry_config(center=(40.25, 70.5), scale=(1.1, 0.9), angle=30.0,
+                                   radii=gather_model.WIDE_RADII)
+    registers = model.register_config(
+        center_x=pixels.center_x, center_y=pixels.center_y,
+        transform=[model.signed16(t) for t in pixels.transform], radius=pixels.radius)
+    assert registers.geometry_key() == pixels.geometry_key()
+
+
 def test_store_occupancy():
     peak, _ = gather_model.store_occupancy()
     assert peak == 24

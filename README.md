@@ -49,7 +49,7 @@ Every figure comes from release 1.2, the run of `make signoff` on commit
 | slew, capacitance, fanout | the library's limits | sign-off's electrical check passes at both levels | runs/release-1.2.rst |
 | antennas | the kit's rule, no waiver | sign-off's antenna check passes; stricter deck: none over 220, 6 gate shapes standing (release 1.0: two at 275.6) | runs/release-1.2.rst, runs/antenna-2.rst |
 | throughput | one frame per 1,024 cycles | 1,024 cycles per frame (bench `workload`) | runs/bench-1.rst |
-| gather rate | at least 1.1 samples per cycle | 1.70 on the workload, 1.30 at the worst geometry (bench); model worst case 1.32 | runs/gather-model.rst |
+| gather rate | at least 1.1 samples per cycle | **missed**: 1.073 at the worst geometry that the model's sweep found, a degenerate ellipse on a word-column crossing (`center_x` 0x07FF, `center_y` 0x3F80, t00 0, t01 0x0028, t10 0x4000, t11 0, `radius[r]` 0x3F00 - 13 r); 1.083 counted at the arbiter on the RTL for a like geometry; 1.70 on the workload and 1.30 at the worst circle (bench); the worst gather found, 2,864 cycles, still fits the 3,072 cycles that an engine has per frame (model); listed in signoff/pending | runs/gather-model.rst |
 | coordinate to sample latency | at most 9 cycles without conflicts | 8 cycles from the coordinate to the interpolated sample on every point granted at its first arbitration, in the top's twelve runs and the engine's bench (RTL); conflicted points up to 37 | runs/latency-1.rst |
 | cells | about 17,000 per engine, 11,000 top, 79,000 placed | 51,152 per engine and 25,739 in the top, 230,347 placed in all; the plan's corrected size | runs/release-1.2.rst, doc/plan.rst |
 | coverage | 90% of lines and branches | 99.3% of lines and 98.9% of branches | runs/release-1.2.rst |
