@@ -37,6 +37,10 @@ stage_settings() {
     # they grow as the flow runs. Kept, they made a second make on a clean
     # checkout run every stage again from synthesis.
     skip="$skip|RESULTS_(DEF|GDS|OAS|V)"
+    # A variable given on the project's make command line reaches the
+    # flow's variables too. SIGNOFF_FLAGS=--record made make signoff run
+    # every stage again after a make top.
+    skip="$skip|SIGNOFF_FLAGS"
     # The flow does not know the hooks' own variables, so each is kept only
     # for the stages whose hooks read it
     case $1 in
