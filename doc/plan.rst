@@ -88,6 +88,14 @@ points of one port fall in the same words and the pair rule alone stays
 near 1.0 (a circle at (68, 64) with all radii at 0.9 px). The cycle model
 (*Gather cycle model* run record) gives the rate over the sweep.
 
+Neither helps a degenerate map that puts every point on a word-column
+crossing (xi = 7). Every neighbourhood then claims all four banks, so the
+arbiter grants one entry a cycle except where a point reuses words or
+leaves the frame. The worst such case that the sweep found gathers at
+1.073 samples per cycle (2,864 cycles), which misses the requirement and
+is listed as open. It still fits the 3,072 cycles, so it does not limit
+the frame rate.
+
 The issue window is also the replay skid of the latency requirement, at
 most 9 cycles from a coordinate to its interpolated sample when the
 coordinate meets no conflict. The window takes a coordinate in the cycle in
