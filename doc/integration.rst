@@ -298,7 +298,7 @@ pin centres on the edge, in um from the die origin, as placed by
 Each row of frame or result pins is centred on the die's height. The
 middle channel between the engines runs from y 1,402.38 to 1,451.52, a
 little above that centre. The 52 lowest frame pins (y 1,380.54 to
-1,401.96: ``frame_valid``, ``frame_last``, ``frame_config`` and
+1,401.96: ``frame_valid``, ``frame_config``, ``frame_last`` and
 ``frame_data[48:0]``) therefore face ``u_engine_2``, and the 21 lowest
 result pins (y 1,393.56 to 1,401.96: ``rd_rst_n``, ``result_ready``,
 ``result_valid``, ``result_last`` and ``result_data[16:0]``) face
