@@ -174,7 +174,7 @@ The test command, which continuous integration runs:
 |---|---|
 | `make cases` | regenerate `tests/cases` from the reference model |
 | `make model-check` | self-test of the reference model |
-| `make sweep` | gather-rate sweep of the cycle model |
+| `make sweep` | gather-rate sweep of the cycle model; fails when a geometry gathers below 1.1 samples per cycle, as the worst found now does (listed in `signoff/pending`) |
 | `make model` | Murphi models (outside CI) |
 | `make bench` | the testbench through `signoff` |
 | `make latency-check` | the top's bench runs and the engine's bench on the RTL with a probe in every gather port, for the coordinate to sample latency (CI) |
@@ -184,7 +184,7 @@ The test command, which continuous integration runs:
 | `make views` | hand-off views of both levels in `build/ace_engine` and `build/ace_top` |
 | `make views-from-final` | the hand-off views from the final databases in place, without the flow |
 | `make signoff` | every level to GDS, `signoff run` on both levels, the own checks and both port checks on the final netlists (hours; `SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv`) |
-| `make own-checks` | scan shift, four-state reset, flat timing, clock tree, TopMetal2 spacing, strict antenna, floorplan and hand-off view checks on the final results |
+| `make own-checks` | gather-rate sweep, scan shift, four-state reset, flat timing, clock tree, TopMetal2 spacing, strict antenna, floorplan and hand-off view checks on the final results; a failing check that `signoff/pending` lists is reported as open, and a listed check that passes fails |
 | `make own-checks-selftest` | each own check on bad inputs, where it must fail |
 | `make decap-capacitance` | supply capacitance of sg13g2_decap_4, sg13g2_decap_8 and the two fillers at the three corners, from an AC analysis in ngspice on the kit's netlists and models, also per unit of LEF area |
 | `make decap-capacitance-selftest` | the capacitance script on an unknown cell, an unmodelled device and an inductive cell, where it must fail |
