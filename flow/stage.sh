@@ -49,7 +49,7 @@ stage_settings() {
     esac
     case $1 in
         cts) ;;
-        *) skip="$skip|ACE_SRAM_CLOCK_LEAD" ;;
+        *) skip="$skip|ACE_SRAM_CLOCK_LEAD|ACE_CRITICAL_PULL|ACE_PULL_[A-Z_]*" ;;
     esac
     case $stage in
         eco) ;;

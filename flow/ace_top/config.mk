@@ -123,6 +123,11 @@ export ACE_CLOCK_PIN_SLEW = 0.15
 # The SRAM clock pins lead by 0.15 ns, as in the engine, so that the sum
 # memories do not become the earliest clock pins over both levels.
 export ACE_SRAM_CLOCK_LEAD = 0.15
+# Cells on setup paths under -0.2 ns that stand over 100 um from the centre
+# of their other pins go there before the repair (critical_pull.tcl)
+export ACE_CRITICAL_PULL = $(ACE_FLOW)/ace_top/critical_pull.tcl
+export ACE_PULL_SLACK = -0.2
+export ACE_PULL_DISTANCE = 100
 export SETUP_SLACK_MARGIN = 0.05
 # A hold margin of 0.2 ns put 5,307 hold buffers into the spine after the
 # tree, which legalization could not place (DPL-0036), so the top repairs to

@@ -104,6 +104,11 @@ foreach inst $srams {
 }
 estimate_parasitics -placement
 
+# CRITICAL PATH PULL
+if {[info exists ::env(ACE_CRITICAL_PULL)]} {
+    source $::env(ACE_CRITICAL_PULL)
+}
+
 # TIMING REPAIR WITH THE TREE
 repair_timing_helper
 detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
