@@ -295,3 +295,43 @@ release 1.2 is built.
      - Rounds 4 to 6 replayed with both changes: round 4 repaired 3 hold
        endpoints, round 5 entered at +0.12 / +0.05 ns, round 6 changed
        nothing (runs/development-1.2.rst). Release 1.2: five rounds, hold +0.028 ns at sign-off (runs/release-1.2.rst).
+   * - V12
+     - After a core reset the first record's header (abort 1) waits at the
+       port with ``result_ready`` low and a readout reset flushes it. The
+       next header reaching the host carried abort 0 and lost 1, so the
+       host took 1 - 2 = 65,535 records as lost against the last header
+       before the core reset.
+     - high
+     - The core side sets the flag again when a readout reset flushes the
+       FIFO while no record written since the core reset has been reported
+       taken. The specification states the rule and when the flag can
+       repeat.
+     - ``core_reset_words`` ends with that case, and the bench judges the
+       flag on every header. Both fail on the old result FIFO and pass on
+       the new one (``reset_readout`` and ``reset_min`` fail on the old
+       one as well).
+   * - V13
+     - Legal register settings put every point of a frame on a word-column
+       crossing, so each neighbourhood claims all four banks. The gather
+       took 2,836 cycles (1.083 samples per cycle) on the RTL, against the
+       requirement's 1.1. The model's sweep held circles and 8% ellipses
+       only.
+     - high
+     - None in the design. The sweep adds degenerate and skewed maps and
+       fails below 1.1. Its worst found is 1.073 (2,864 cycles), which is
+       listed in ``signoff/pending``. The gather still fits the 3,072
+       cycles that an engine has per frame.
+     - ``make sweep`` (runs/gather-model.rst), with the model equal to the
+       RTL's count on three register settings.
+   * - V14
+     - The first top built for release 1.3 left the accumulator's carry
+       chain in the clock channel south of ``u_engine_2``, up to 340 um
+       west of the spine. Repair after the tree ended at -1.59 ns on
+       ``u_sum`` ``A_DIN[62]``, and the ECO entered its rounds at -1.40
+       to -1.21 ns.
+     - high
+     - Before the repair after the tree, each gate or buffer on a setup
+       path under -0.2 ns that stands over 100 um from the centre of its
+       other pins is moved there and legalized, in two passes.
+     - On that build's placement the repair ended at -0.04 ns instead of
+       -1.59 ns (runs/release-1.3.rst).
