@@ -590,9 +590,22 @@ if {$driver_sizing} {
 if {$round <= $buffer_rounds} {
     repair_timing -setup_margin $::env(ACE_ECO_SETUP_MARGIN) -hold_margin $::env(ACE_ECO_HOLD_MARGIN) -verbose
 } else {
+    # Sizing a cell up can move its origin, which a locked cell refuses
+    # (ODB-0359 stopped the top's round 5), so the cells are placed for the
+    # repair and locked again before legalization.
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "LOCKED"} {
+            $inst setPlacementStatus PLACED
+            lappend locked $inst
+        }
+    }
     repair_timing -setup -setup_margin $::env(ACE_ECO_SETUP_MARGIN) -skip_buffering -skip_gate_cloning \
         -skip_pin_swap -skip_buffer_removal -verbose
     repair_timing -hold -hold_margin $::env(ACE_ECO_HOLD_MARGIN) -verbose
+    foreach inst $locked {
+        $inst setPlacementStatus LOCKED
+    }
 }
 
 # Legalize the new cells and the resized ones around the locked rest

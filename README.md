@@ -68,6 +68,18 @@ of the routed levels (*Implementation plan*, Cells).
 
 Closed:
 
+- The abort flag after a readout reset: the first header that reaches the
+  host after a core reset carries the flag, also when a readout reset
+  flushed the record that carried it first. The bench judges the flag on
+  every header, and `core_reset_words` ends with that case, which failed
+  on the earlier result FIFO (*Interface and behaviour*, Result records;
+  *Bench notes*).
+- The specification on readout after resets: the window in which a
+  readout reset can repeat a dump or count a taken record, the old words
+  that come out after a core reset, the bound after which a new record
+  reaches the port, and that `frame_ready` does not wait for `rd_clk`.
+  The integration notes give which frame and result pins face the south
+  engines.
 - Specification, plan and review table, the bit-exact reference model, the
   gather cycle model with its sweep, and two Murphi models.
 - RTL of both levels at full size, frozen since the third pass, and a
@@ -138,6 +150,23 @@ Closed:
 
 Open:
 
+- Gather rate. Maps that put every point on a word-column crossing claim
+  all four banks with every neighbourhood, and the worst that the model's
+  sweep found gathers at 1.073 samples per cycle (2,864 cycles against
+  2,793), below the requirement's 1.1. It is listed in `signoff/pending`,
+  and `make sweep` fails on it. The sweep is a search over chosen and
+  random maps, not a proof of the worst case. The model equals the RTL's
+  count on three register settings, and the 1.073 geometry itself has not
+  been run on the RTL (runs/gather-model.rst).
+- The bench accepts either value of the abort flag and of the lost count
+  where the run's first whole record ended within 16 `rd_clk` cycles of a
+  readout reset, which is wider than the one `clk` cycle that the
+  specification gives. No run has reached that window (*Bench notes*).
+- The top's placement around the sum memories is fragile. A build with
+  one more flop in the result FIFO left the accumulator's carry chain
+  340 um outside the spine, and the step that pulls such cells back after
+  the tree mends the paths without preventing that placement
+  (runs/release-1.3.rst).
 - The top's hold slack is +0.028 ns in release 1.2, against +0.050 ns in
   release 1.1. The ECO's estimates still read a few hold endpoints 10 to
   20 ps better than the next extraction, and its last round left two
