@@ -108,3 +108,8 @@ eco-replay-4,ace_top,eco,0.15,,-0.01,,,,,"ECO from round 1 on the development bu
 eco-replay-5,ace_top,eco,0.24,,0.05,,,,,"rounds 4 to 6 of eco-replay-4 with the extraction read again once the diodes are off (8bd984d): round 4 repaired 3 hold endpoints, round 6 entered at +0.24 / +0.05 ns and changed nothing"
 release-1.2,ace_engine,signoff,0.519,,0.062,,0,815132,51152,"make signoff on a clean clone of 8bd984d, engine sign-off 07:20 to 08:02: SIGNOFF PASS 29 checks; --release 08:03 to 08:24 SIGNOFF PASS 30 checks; IR 0.082%; 37.35 mW; slowest DRC deck extra0 2,015 s"
 release-1.2,ace_top,signoff,0.235,,0.028,,0,564618,25739,"top sign-off 09:54 to 10:14: SIGNOFF PASS 30 checks; --release 10:14 to 10:32 SIGNOFF PASS 31 checks; IR 0.067%; 164.61 mW; ECO five rounds, round 6 changed nothing; make signoff 06:35:11 to 10:33:09 passed"
+release-1.3-first,ace_top,eco,-1.21,,0.05,,,,,"make signoff on a clone of 31e3e1d 21:34 to 23:53; placement -2.390 ns (TNS -29.4): the accumulator's carry chain legalized into the south clock channel up to 340 um west of the spine; repair after the tree -1.59 ns; ECO entries -1.40 to -1.21 ns over six rounds; stopped before the top's sign-off"
+pull-1,ace_top,cts,-0.04,-0.16,,,,,,"scratch build on the first build's placement (identical at -2.390 ns) with the pull after the tree: two passes moved 46 and 8 cells, worst -1.380 then -1.208 ns, repair ended at -0.04 ns against -1.59"
+release-1.3-second,ace_top,eco,0.02,,0.04,,,,,"make signoff on fa39706 23:55 to 01:42 with the pull: global route -0.626 then -0.199 ns after repair; ECO entries -0.27 / 0.00, -0.24 / -0.09, +0.03 / +0.02, +0.02 / +0.04 ns; round 5 stopped with ODB-0359 on a locked cell that setup sizing moved"
+release-1.3,ace_engine,signoff,0.519,,0.062,,0,,51152,"make signoff on a clone of fef1ddb 01:43:16 to 03:40:07: SIGNOFF PASS 29 checks; --release SIGNOFF PASS 30 checks; IR 0.082%; slowest DRC deck extra0 1,398 s"
+release-1.3,ace_top,signoff,0.022,,0.051,,0,571070,25952,"SIGNOFF PASS 30 checks; --release SIGNOFF PASS 31 checks; IR 0.104%; 166.78 mW; ECO six rounds, the sixth changed nothing; own checks FAIL: flat clk insertion 5.338 ns and skew 0.902 ns against 5.1 and 0.7; make signoff failed: own-checks"

@@ -11,39 +11,39 @@ out 64 bits wide on an asynchronous readout clock. Four hardened engine
 partitions (`ace_engine`, four 512 x 64 frame banks each) sit in a top
 (`ace_top`) with two 256 x 64 sum memories.
 
-![Routed top with its four engines](runs/release-1.2-ace_top.png)
+![Routed top with its four engines](runs/release-1.3-ace_top.png)
 
-**Status: Release 1.2 (commit 8bd984d), signed off.** `make signoff` ran
-once on a clean clone of the release commit in an empty build folder and
-ended with every level and check passed, in 3 h 58 min. The engine and the
-top each gave SIGNOFF PASS, and SIGNOFF PASS again with `--release`. The
-own checks (scan shift, four-state reset, flat timing, clock insertion and
-skew, TopMetal2 spacing, floorplan, views and the strict antenna deck) and
-both port checks passed (runs/release-1.2.rst). Release 1.1's run did not
-repeat on another machine, where the engine's DRC deck `extra4` outran
-the time-out of 180 minutes. Both levels now have a time-out of 480
-minutes, and the slowest engine deck took 2,015 s here. Release 1.2 has
-run on one machine of the kind.
+**Status: Release 1.3 (commit fef1ddb), not signed off.** `make signoff`
+ran on the release commit and ended with `make signoff: failed:
+own-checks` (runs/release-1.3.rst). The engine and the top each gave
+SIGNOFF PASS, and SIGNOFF PASS again with `--release`, and both port
+checks passed. Two own checks fail and stand in `signoff/pending`: the
+flat clock check (`clk` insertion 5.338 ns and skew 0.902 ns against 5.1
+and 0.7, where release 1.2 read 4.698 and 0.552 ns), and the gather sweep
+(1.073 samples per cycle at the worst degenerate map found, against 1.1).
+Release 1.2 (commit 8bd984d) remains the last signed-off layout, with the
+earlier abort-flag behaviour of the result FIFO.
 
 ## Targets
 
 Every figure comes from release 1.2, the run of `make signoff` on commit
-8bd984d (runs/release-1.2.rst), unless the row names another run.
+8bd984d (runs/release-1.2.rst), unless the row names another run. Release
+1.3 (runs/release-1.3.rst) changes the rows that name it.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 115 MHz (8.695 ns) | setup slack at the slow corner: engine +0.519 ns, top +0.235 ns | runs/release-1.2.rst |
-| hold | no violation at the slow and fast corners | engine +0.062 ns, top +0.028 ns at the fast corner | runs/release-1.2.rst |
+| core clock | 115 MHz (8.695 ns) | release 1.3: setup slack at the slow corner engine +0.519 ns, top +0.022 ns | runs/release-1.3.rst |
+| hold | no violation at the slow and fast corners | release 1.3: engine +0.062 ns, top +0.051 ns at the fast corner | runs/release-1.3.rst |
 | readout clock | 62.5 MHz, asynchronous | readout paths meet setup and hold; port register skew 0.222 ns | runs/release-1.2.rst |
 | scan shift | 25 MHz | shift mode meets setup and hold at both levels; flat shift setup +12.0 ns | runs/release-1.2.rst |
 | setup / hold uncertainty | 0.26 ns / 50 ps | in the SDC of both levels, judged by sign-off's sdc check | constraints/ |
 | port budgets | frame 3.9 ns, readout 6.4 ns, scan 40% of the shift period | constrained and sdc checks pass at both levels; port register skew at the top 0.133 ns (`clk`) and 0.222 ns (`rd_clk`) against 0.5 | runs/release-1.2.rst |
-| clock insertion delay | at most 5.1 ns over both levels | 4.698 ns at the slow corner (flat clock check) | runs/release-1.2.rst |
-| clock skew | at most 0.7 ns over both levels | `clk` 0.552 ns, `rd_clk` 0.356 ns at the slow corner (flat clock check); release 1.0 missed with 0.712 ns | runs/release-1.2.rst, runs/release-1.0.rst |
+| clock insertion delay | at most 5.1 ns over both levels | **missed in release 1.3**: 5.338 ns at the slow corner (flat clock check); 4.698 ns in release 1.2; listed in signoff/pending | runs/release-1.3.rst |
+| clock skew | at most 0.7 ns over both levels | **missed in release 1.3**: `clk` 0.902 ns at the slow corner (flat clock check); 0.552 ns in release 1.2; listed in signoff/pending | runs/release-1.3.rst |
 | partition utilization | 53% | engine 54.6%, top's own area 54.4% (floorplan check) | runs/release-1.2.rst |
 | outline | about 3:2; goal at most 2,700,000 um2 engine, 12,270,000 um2 top | top 4,230.72 x 2,816.10 um (1.50:1, 11,914,131 um2), engine 1,924.32 x 1,360.80 um (2,618,615 um2); goals pass | runs/release-1.2.rst |
 | channels between partitions | at most 50 um | 49.1 um (west and east middle channels) | scripts/check_floorplan.tcl |
-| static IR drop | engine 2.0%, top 1.0% (3% per rail) | engine 0.082%, top 0.067% | runs/release-1.2.rst |
+| static IR drop | engine 2.0%, top 1.0% (3% per rail) | release 1.3: engine 0.082%, top 0.104% | runs/release-1.3.rst |
 | routing layers | engine Metal1 to Metal5, top to TopMetal1, no TopMetal2 | no TopMetal2 shape in either GDS | runs/release-1.2.rst |
 | DRC and LVS | no violation, no waiver | engine: DRC 0 with the main and extra rules, LVS clean; top: DRC 0 with the main rules (extra rules off, as at a release of over 10,000 cells), LVS clean | runs/release-1.2.rst |
 | slew, capacitance, fanout | the library's limits | sign-off's electrical check passes at both levels | runs/release-1.2.rst |
@@ -150,6 +150,11 @@ Closed:
 
 Open:
 
+- Clock insertion and skew in release 1.3: the flat check reads 5.338 ns
+  and 0.902 ns for `clk` at the slow corner, against 5.1 and 0.7. The
+  ECO's clock window put the top's sinks from 4.436 to 5.337 ns. The
+  cause was not traced. The pull after the tree, new in this release, is
+  the first suspect (runs/release-1.3.rst).
 - Gather rate. Maps that put every point on a word-column crossing claim
   all four banks with every neighbourhood, and the worst that the model's
   sweep found gathers at 1.073 samples per cycle (2,864 cycles against
