@@ -172,10 +172,9 @@ Open:
   340 um outside the spine, and the step that pulls such cells back after
   the tree mends the paths without preventing that placement
   (runs/release-1.3.rst).
-- The top's hold slack is +0.028 ns in release 1.2, against +0.050 ns in
-  release 1.1. The ECO's estimates still read a few hold endpoints 10 to
-  20 ps better than the next extraction, and its last round left two
-  under its margin of 0.05 ns (runs/release-1.2.rst).
+- The top's setup margin is +0.022 ns in release 1.3 (hold +0.051 ns),
+  against +0.235 ns in release 1.2, and its IR drop rose from 0.067% to
+  0.104%. Neither change was traced (runs/release-1.3.rst).
 - Release 1.2 has run on one machine of the kind. The engine's slowest DRC
   deck took 2,015 s against a time-out of 480 minutes.
 - The engine's VDD drop rose from 0.068% to 0.082% with the decap cells,
