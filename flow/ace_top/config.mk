@@ -181,6 +181,11 @@ export ACE_ECO_BLOCK_INPUT_SLEW = 0.6
 # from flat timing of each round, on the libraries that the flat timing
 # check reads, with the engine's netlist and slow parasitics.
 export ACE_ECO_CLOCK_WINDOW = 0.6
+# The window ends no later than 5.0 ns, 0.1 ns inside the specification's
+# insertion limit, so a late branch is reported and the rest of the tree is
+# not delayed after it. The round's flat timing read the latest sink within
+# 1 ps of the flat clock check in the release 1.3 build.
+export ACE_ECO_CLOCK_LATEST = 5.0
 ACE_ECO_FLAT_LIB_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 export ACE_ECO_FLAT_LIBS = $(ACE_ECO_FLAT_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib \
                            $(ACE_ECO_FLAT_LIB_DIR)/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \

@@ -176,7 +176,8 @@ global_route -start_incremental
 # buffers in front of it. Each round corrects the one before on its
 # extraction, which includes the buffers that it added at slow register
 # clock pins and the load that it took off the nets above the engine pins.
-# The window ends at the latest sink, top or engine.
+# The window ends at the latest sink, top or engine, or earlier at
+# ACE_ECO_CLOCK_LATEST.
 set clock_window [eco_setting ACE_ECO_CLOCK_WINDOW 0]
 
 proc clock_arrival {name} {
@@ -360,6 +361,17 @@ if {$clock_window > 0} {
     foreach arrival $engine_arrivals tree $trees {
         set window_end [expr {max($window_end, $arrival + [lindex $tree 1])}]
     }
+
+    # A late top branch is reported, not followed by the rest of the tree,
+    # once the window would end after ACE_ECO_CLOCK_LATEST
+    set latest_allowed [eco_setting ACE_ECO_CLOCK_LATEST 0]
+    if {$latest_allowed > 0 && $window_end > $latest_allowed} {
+        set late [dict filter $top_sinks script {name arrival} {expr {$arrival > $latest_allowed}}]
+        set latest [lrange [lsort -real -decreasing -stride 2 -index 1 $late] 0 1]
+        utl::warn FLW 991 [format "Clock window ends at %.3f ns, not at the latest sink (%.3f ns), with %d top sinks after it, the latest %s" \
+            $latest_allowed $window_end [dict size $late] $latest]
+        set window_end $latest_allowed
+    }
     set window_start [expr {$window_end - $clock_window}]
     utl::info FLW 951 [format "Clock window: engine pins %s ns (by name), trees %s ns, top sinks %.3f to %.3f ns, %d buffers of %.3f ns" \
         [lmap time $engine_arrivals {format %.3f $time}] [lmap tree $trees {format %.3f-%.3f {*}$tree}] \
@@ -442,10 +454,144 @@ if {$clock_window > 0} {
 # CLOCK PIN SLEW
 # A flop that the tree builder hung on a long branch net saw a clock slew of
 # 159 ps at the typical corner, against 150. Register clock pins over
-# ACE_ECO_CLOCK_SLEW at the slow corner are taken over by copies of their
-# net's driver (flow/common/clock_pin_slew.tcl).
+# ACE_ECO_CLOCK_SLEW at the slow corner leave their net in groups no more
+# than a cluster's span apart. The tree is routed and balanced by now. The
+# group nearest the driver stays on its net, because the far groups' wire
+# is what makes the net slow, and a driver moves only onto a single group
+# that holds all of its loads. A group that leaves gets a branch of as many
+# buffers as the levels that were climbed through buffers to a net with
+# room under the fanout limit of 8, so its pins keep about their arrival.
+# Where no net up to three levels up has room, the group gets one buffer
+# behind its own driver. The tree step's relief does not fit here: in the
+# release 1.3 build it gave five flops within 30 um a buffer each and moved
+# two leaf drivers 300 and 480 um, and the clock window then delayed the
+# whole tree after that branch.
 source $::env(ACE_FLOW)/common/clock_pin_slew.tcl
-set slew_nets [relieve_clock_pins $block $::env(ACE_ECO_CLOCK_SLEW) 100 clock_slew]
+
+proc clock_branch_source {net levels_max} {
+    for {set levels 1} {$levels <= $levels_max} {incr levels} {
+        set driver [clock_net_driver $net]
+        if {$driver eq "" || ![regexp {^sg13g2_buf_} [[[$driver getInst] getMaster] getName]]} {
+            return {}
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+        if {$net eq "NULL"} {
+            return {}
+        }
+        if {[clock_net_loads $net] < 8} {
+            return [list $net $levels]
+        }
+    }
+    return {}
+}
+
+proc relieve_routed_clock_pins {block threshold span_um prefix} {
+    set master [[ord::get_db] findMaster sg13g2_buf_8]
+    set span [expr {int($span_um * [$block getDbUnitsPerMicron])}]
+
+    # Slow pins by net
+    set slow [dict create]
+    foreach pin [all_registers -clock_pins] {
+        if {[get_property $pin slew_max] <= $threshold} continue
+        set iterm [clock_db_iterm $block $pin]
+        if {$iterm eq "" || [[[$iterm getInst] getMaster] isBlock]} continue
+        dict lappend slow [[$iterm getNet] getName] $iterm
+    }
+
+    set touched [dict create]
+    set pins 0
+    set kept 0
+    set moved 0
+    set branches 0
+    set buffers 0
+    dict for {net_name iterms} $slow {
+        set net [$block findNet $net_name]
+        dict set touched $net_name $net
+        incr pins [llength $iterms]
+
+        # Groups of pins within the span, in order of x
+        set keyed [lmap iterm $iterms {list [lindex [[$iterm getInst] getLocation] 0] $iterm}]
+        set groups {}
+        foreach item [lsort -integer -index 0 $keyed] {
+            set iterm [lindex $item 1]
+            lassign [[$iterm getInst] getLocation] x y
+            set placed 0
+            for {set index 0} {$index < [llength $groups]} {incr index} {
+                lassign [lindex $groups $index] group_x group_y members
+                if {abs($x - $group_x) <= $span && abs($y - $group_y) <= $span} {
+                    lappend members $iterm
+                    lset groups $index [list $group_x $group_y $members]
+                    set placed 1
+                    break
+                }
+            }
+            if {!$placed} {
+                lappend groups [list $x $y [list $iterm]]
+            }
+        }
+
+        # The group nearest the driver stays where others leave
+        set home -1
+        set driver [clock_net_driver $net]
+        if {[llength $groups] > 1 && $driver ne ""} {
+            lassign [[$driver getInst] getLocation] driver_x driver_y
+            set nearest ""
+            for {set index 0} {$index < [llength $groups]} {incr index} {
+                lassign [clock_centre [lindex $groups $index 2]] x y
+                set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+                if {$nearest eq "" || $distance < $nearest} {
+                    set nearest $distance
+                    set home $index
+                }
+            }
+        }
+
+        # A net whose every load is slow and close together keeps its
+        # pins, and its driver moves to them
+        set sinks 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && ![string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} {
+                incr sinks
+            }
+        }
+        if {[llength $groups] == 1 && [llength $iterms] == $sinks && $driver ne ""
+            && [regexp {^sg13g2_buf_} [[[$driver getInst] getMaster] getName]]} {
+            set driver_inst [$driver getInst]
+            $driver_inst setPlacementStatus PLACED
+            $driver_inst setLocation {*}[clock_centre $iterms]
+            set input [[$driver_inst findITerm A] getNet]
+            dict set touched [$input getName] $input
+            incr moved
+            continue
+        }
+
+        for {set index 0} {$index < [llength $groups]} {incr index} {
+            set members [lindex $groups $index 2]
+            if {$index == $home} {
+                incr kept [llength $members]
+                continue
+            }
+            set source [clock_branch_source $net 3]
+            if {![llength $source]} {
+                set local [clock_take_over $block $master $net $members $prefix]
+                dict set touched [$local getName] $local
+                incr buffers
+                continue
+            }
+            # Each buffer takes the group over from the one before it
+            lassign $source input levels
+            dict set touched [$input getName] $input
+            for {set level 1} {$level <= $levels} {incr level} {
+                set input [clock_take_over $block $master $input $members $prefix]
+                dict set touched [$input getName] $input
+            }
+            incr branches
+        }
+    }
+    utl::info FLW 942 "$pins register clock pins over $threshold ns of slew: $kept left on their driver, $moved drivers moved, $branches branches from nets up the tree, $buffers buffers behind their own driver"
+    return [dict values $touched]
+}
+set slew_nets [relieve_routed_clock_pins $block $::env(ACE_ECO_CLOCK_SLEW) 100 clock_slew]
 
 # Slew and capacitance first, since repair after global routing is left
 # out at the top. The rounds that only resize leave it out too, because it
