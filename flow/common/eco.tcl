@@ -458,15 +458,85 @@ if {$clock_window > 0} {
 # than a cluster's span apart. The tree is routed and balanced by now. The
 # group nearest the driver stays on its net, because the far groups' wire
 # is what makes the net slow, and a driver moves only onto a single group
-# that holds all of its loads. A group that leaves gets a branch of as many
-# buffers as the levels that were climbed through buffers to a net with
-# room under the fanout limit of 8, so its pins keep about their arrival.
-# Where no net up to three levels up has room, the group gets one buffer
-# behind its own driver. The tree step's relief does not fit here: in the
+# that holds all of its loads. A group that leaves gets a buffer on the
+# nearest clock net of the same root with room under the fanout limit of
+# 8 that has a load within twice the span, clocked within 0.1 ns of the
+# input of the group's own driver. Without one it gets a branch of as
+# many buffers as the levels climbed above its own net to a net with room,
+# and where no net up to three levels up has room, one buffer behind its
+# own driver. A branch from far up the tree runs a long wire: in the first
+# build with this relief, one to a flop 1,500 um from its source put that
+# flop at 5.19 ns. The tree step's relief does not fit here either: in the
 # release 1.3 build it gave five flops within 30 um a buffer each and moved
 # two leaf drivers 300 and 480 um, and the clock window then delayed the
 # whole tree after that branch.
 source $::env(ACE_FLOW)/common/clock_pin_slew.tcl
+
+# The net above a run of buffers: the clock port's net or a gate's output
+proc clock_root {net} {
+    while {1} {
+        set driver [clock_net_driver $net]
+        if {$driver eq "" || ![regexp {^sg13g2_buf_} [[[$driver getInst] getMaster] getName]]} {
+            return $net
+        }
+        set input [[[$driver getInst] findITerm A] getNet]
+        if {$input eq "NULL"} {
+            return $net
+        }
+        set net $input
+    }
+}
+
+# The nearest buffered clock net under the same root with room for a load
+# and no macro on it, one of whose loads stands within reach of the group
+# and is clocked within tolerance of the input of the group's own driver. A
+# new buffer beside that load then stands in for the driver, and the net
+# gains only a short stub.
+proc clock_nearby_source {clock_nets net members reach tolerance} {
+    set driver [clock_net_driver $net]
+    if {$driver eq "" || ![regexp {^sg13g2_buf_} [[[$driver getInst] getMaster] getName]]} {
+        return ""
+    }
+    set target [clock_arrival [iterm_name [[$driver getInst] findITerm A]]]
+    if {$target eq ""} {
+        return ""
+    }
+    set root [clock_root $net]
+    lassign [clock_centre $members] group_x group_y
+    set best ""
+    set best_distance $reach
+    foreach candidate $clock_nets {
+        if {$candidate eq $net} continue
+        set output [clock_net_driver $candidate]
+        if {$output eq "" || ![regexp {^sg13g2_buf_} [[[$output getInst] getMaster] getName]]} continue
+        if {[clock_net_loads $candidate] >= 8} continue
+        set nearest ""
+        set nearest_distance ""
+        set block_load 0
+        foreach iterm [$candidate getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set master [[$iterm getInst] getMaster]
+            if {[$master isBlock]} {
+                set block_load 1
+                break
+            }
+            if {[string match sg13g2_antenna* [$master getName]]} continue
+            lassign [[$iterm getInst] getLocation] x y
+            set distance [expr {abs($x - $group_x) + abs($y - $group_y)}]
+            if {$nearest eq "" || $distance < $nearest_distance} {
+                set nearest $iterm
+                set nearest_distance $distance
+            }
+        }
+        if {$block_load || $nearest eq "" || $nearest_distance > $best_distance} continue
+        set arrival [clock_arrival [iterm_name $nearest]]
+        if {$arrival eq "" || abs($arrival - $target) > $tolerance} continue
+        if {[clock_root $candidate] ne $root} continue
+        set best $candidate
+        set best_distance $nearest_distance
+    }
+    return $best
+}
 
 proc clock_branch_source {net levels_max} {
     for {set levels 1} {$levels <= $levels_max} {incr levels} {
@@ -488,6 +558,7 @@ proc clock_branch_source {net levels_max} {
 proc relieve_routed_clock_pins {block threshold span_um prefix} {
     set master [[ord::get_db] findMaster sg13g2_buf_8]
     set span [expr {int($span_um * [$block getDbUnitsPerMicron])}]
+    set reach [expr {2 * $span}]
 
     # Slow pins by net
     set slow [dict create]
@@ -498,7 +569,15 @@ proc relieve_routed_clock_pins {block threshold span_um prefix} {
         dict lappend slow [[$iterm getNet] getName] $iterm
     }
 
+    set clock_nets {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] eq "CLOCK"} {
+            lappend clock_nets $net
+        }
+    }
+
     set touched [dict create]
+    set nearby_branches 0
     set pins 0
     set kept 0
     set moved 0
@@ -571,6 +650,14 @@ proc relieve_routed_clock_pins {block threshold span_um prefix} {
                 incr kept [llength $members]
                 continue
             }
+            set nearby [clock_nearby_source $clock_nets $net $members $reach 0.1]
+            if {$nearby ne ""} {
+                dict set touched [$nearby getName] $nearby
+                set local [clock_take_over $block $master $nearby $members $prefix]
+                dict set touched [$local getName] $local
+                incr nearby_branches
+                continue
+            }
             set source [clock_branch_source $net 3]
             if {![llength $source]} {
                 set local [clock_take_over $block $master $net $members $prefix]
@@ -588,7 +675,7 @@ proc relieve_routed_clock_pins {block threshold span_um prefix} {
             incr branches
         }
     }
-    utl::info FLW 942 "$pins register clock pins over $threshold ns of slew: $kept left on their driver, $moved drivers moved, $branches branches from nets up the tree, $buffers buffers behind their own driver"
+    utl::info FLW 942 "$pins register clock pins over $threshold ns of slew: $kept left on their driver, $moved drivers moved, $nearby_branches branches from nearby nets, $branches from nets up the tree, $buffers buffers behind their own driver"
     return [dict values $touched]
 }
 set slew_nets [relieve_routed_clock_pins $block $::env(ACE_ECO_CLOCK_SLEW) 100 clock_slew]
