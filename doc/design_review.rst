@@ -58,8 +58,9 @@ that covers it.
        drops early, ``result_last`` is missing or the port hangs.
      - high
      - The readout stage, which the core reset does not clear, completes
-       the record with words of value 0 and ``result_last``. The first
-       header after the reset has the abort flag.
+       the record with words of value 0 and ``result_last``. Of the records
+       written after the reset, the first whose header reaches the host
+       has the abort flag.
      - Bench run ``core_reset_words`` (core reset at each word position,
        ``result_ready`` high and low).
    * - R5

@@ -311,11 +311,12 @@ engines finish.
      - bin of the frame, or the bin dumped
    * - ``[31]``
      - abort
-     - first header to reach the host after a core reset. Until a record
-       written after the reset has been taken at the port, a readout reset
-       that drops the flagged record, even after its header was taken, sets
-       the flag again on the next header. So can a readout reset less than
-       one ``clk`` cycle after the last word of the first record was taken.
+     - first header of a record written after a core reset to reach the
+       host. Until a record written after the reset has been taken at the
+       port, a readout reset that drops the flagged record, even after its
+       header was taken, sets the flag again on the next header. So can a
+       readout reset less than one ``clk`` cycle after the last word of the
+       first record was taken.
    * - ``[30]``
      - repeat
      - dump record sent again after a readout reset
@@ -419,10 +420,11 @@ last word, so that valid/ready and the record length always hold. The
 readout side reads on until the flush request has passed its
 synchronizer, so up to three more words of the old records can come out
 after the reset, or after ``rd_clk`` restarts if it was stopped. They can
-include the header of the next old record (abort 0), and that record is
-then completed with words of value 0 as well. The first header that
-reaches the host after a core reset has the abort flag set, whatever
-readout resets come before it (see `Result records`_).
+include the header of the next old record, with the abort flag that it
+was written with, and that record is then completed with words of value 0
+as well. Of the records written after the core reset, the first whose
+header reaches the host has the abort flag set, whatever readout resets
+come before it (see `Result records`_).
 
 Readout reset alone
 ~~~~~~~~~~~~~~~~~~~

@@ -68,11 +68,11 @@ of the routed levels (*Implementation plan*, Cells).
 
 Closed:
 
-- The abort flag after a readout reset: the first header that reaches the
-  host after a core reset carries the flag, also when a readout reset
-  flushed the record that carried it first. The bench judges the flag on
-  every header, and `core_reset_words` ends with that case, which failed
-  on the earlier result FIFO (*Interface and behaviour*, Result records;
+- The abort flag after a readout reset: the first header of a record
+  written after a core reset that reaches the host carries the flag, also
+  when a readout reset flushed the record that carried it first. The
+  bench judges the flag on every header, and `core_reset_words` ends with
+  that case, which failed on the earlier result FIFO (*Interface and behaviour*, Result records;
   *Bench notes*).
 - The specification on readout after resets: the window in which a
   readout reset can repeat a dump or count a taken record, the old words
