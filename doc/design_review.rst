@@ -336,3 +336,21 @@ release 1.2 is built.
        other pins is moved there and legalized, in two passes.
      - On that build's placement the repair ended at -0.04 ns instead of
        -1.59 ns (runs/release-1.3.rst).
+   * - V15
+     - In release 1.3 the ECO's first round relieved 22 slow register
+       clock pins at the top with the tree step's relief: five flops
+       within 30 um took a buffer each and two leaf drivers moved 300 and
+       480 um. One flop came to 5.291 ns, and the clock window, which
+       ends at the latest sink, delayed the rest of the tree to it. The
+       flat check read ``clk`` insertion 5.338 ns and skew 0.902 ns
+       against 5.1 and 0.7.
+     - high
+     - The ECO relieves slow clock pins by group on the routed tree: the
+       group nearest the driver stays, a far group takes a buffer on a
+       nearby clock net of the same root whose loads are clocked within
+       0.1 ns of its own driver's input, and a driver moves only onto a
+       group that holds all its loads. The window ends no later than
+       5.0 ns at the top and warns of later sinks.
+     - Release 1.4: no sink after 5.0 ns in any round, flat ``clk``
+       insertion 4.894 ns and skew 0.544 ns at the slow corner
+       (runs/release-1.4.rst). The tree step's own relief is unchanged.

@@ -165,9 +165,11 @@ The own clock check read:
 The ECO's clock window had already shown it in the second build's last
 round: ``top sinks 4.436 to 5.337 ns ... skew 0.902 ns``. Sign-off's own
 clock figures count only the top's registers (``clock_skew_ns`` 0.859).
-The cause was not traced in this session. The pull after the tree is the
-main change to the top's flow in this release and must be suspected first,
-together with the placement that it mends.
+The cause was traced for release 1.4 (``release-1.4.rst``, Cause of
+release 1.3's clock miss): the ECO's first round relieved slow register
+clock pins by moving leaf drivers and buffering single flops, one branch
+reached 5.291 ns, and the clock window delayed the rest of the tree to
+meet it. The pull after the tree was not the cause.
 
 ECO rounds of the release build, from each round's timing on the
 extraction: six rounds, the sixth changed nothing.

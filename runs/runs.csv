@@ -113,3 +113,7 @@ pull-1,ace_top,cts,-0.04,-0.16,,,,,,"scratch build on the first build's placemen
 release-1.3-second,ace_top,eco,0.02,,0.04,,,,,"make signoff on fa39706 23:55 to 01:42 with the pull: global route -0.626 then -0.199 ns after repair; ECO entries -0.27 / 0.00, -0.24 / -0.09, +0.03 / +0.02, +0.02 / +0.04 ns; round 5 stopped with ODB-0359 on a locked cell that setup sizing moved"
 release-1.3,ace_engine,signoff,0.519,,0.062,,0,,51152,"make signoff on a clone of fef1ddb 01:43:16 to 03:40:07: SIGNOFF PASS 29 checks; --release SIGNOFF PASS 30 checks; IR 0.082%; slowest DRC deck extra0 1,398 s"
 release-1.3,ace_top,signoff,0.022,,0.051,,0,571070,25952,"SIGNOFF PASS 30 checks; --release SIGNOFF PASS 31 checks; IR 0.104%; 166.78 mW; ECO six rounds, the sixth changed nothing; own checks FAIL: flat clk insertion 5.338 ns and skew 0.902 ns against 5.1 and 0.7; make signoff failed: own-checks"
+release-1.4-first,ace_top,eco,0.18,,0.05,,,,,"make signoff on f8658be in the release 1.3 clone 05:28 to 06:26 with the grouped clock pin relief: ECO entries -0.27 / 0.00, -0.09 / -0.09, +0.13 / -0.01, +0.18 / +0.05 ns; a branch from clknet_3_3_0_clk_regs 1,500 um to u_store.read_select[11] put it at 5.19 ns with 13 top sinks after 5.0 ns; stopped in round 4"
+release-1.4-second,ace_top,eco,0.23,,0.05,,,,,"make signoff on e0c4493 in the same clone 06:30 to 08:04 with the nearby-net relief: ECO entries -0.27 / 0.00, +0.15 / +0.01, +0.23 / +0.02, +0.23 / +0.05 ns, round 5 changed nothing; make signoff ended with only the listed sweep open; its --record figures did not land"
+release-1.4,ace_engine,signoff,0.519,,0.062,,0,815132,51152,"make signoff on a clone of 6e3ffaa 15:20:27 to 16:35:03 with every stage kept from release-1.4-second: SIGNOFF PASS 29 checks; --release SIGNOFF PASS 30 checks; IR 0.082%; 37.35 mW; slowest DRC deck extra0 1,704 s"
+release-1.4,ace_top,signoff,0.230,,0.051,,0,560804,25406,"SIGNOFF PASS 30 checks; --release SIGNOFF PASS 31 checks; IR 0.104%; 164.17 mW; own checks open only on the listed sweep; flat clk insertion 4.894 ns and skew 0.544 ns (slow corner); port checks pass; make signoff: no level or check failed, open: sweep"

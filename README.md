@@ -11,51 +11,51 @@ out 64 bits wide on an asynchronous readout clock. Four hardened engine
 partitions (`ace_engine`, four 512 x 64 frame banks each) sit in a top
 (`ace_top`) with two 256 x 64 sum memories.
 
-![Routed top with its four engines](runs/release-1.3-ace_top.png)
+![Routed top with its four engines](runs/release-1.4-ace_top.png)
 
-**Status: Release 1.3 (commit fef1ddb), not signed off.** `make signoff`
-ran on the release commit and ended with `make signoff: failed:
-own-checks` (runs/release-1.3.rst). The engine and the top each gave
-SIGNOFF PASS, and SIGNOFF PASS again with `--release`, and both port
-checks passed. Two own checks fail and stand in `signoff/pending`: the
-flat clock check (`clk` insertion 5.338 ns and skew 0.902 ns against 5.1
-and 0.7, where release 1.2 read 4.698 and 0.552 ns), and the gather sweep
-(1.073 samples per cycle at the worst degenerate map found, against 1.1).
-Release 1.2 (commit 8bd984d) remains the last signed-off layout, with the
-earlier abort-flag behaviour of the result FIFO.
+**Status: Release 1.4 (commit 6e3ffaa), signed off with one listed miss,
+the gather rate.** `make signoff
+SIGNOFF_FLAGS=--record` ran on the release commit and ended with `make
+signoff: no level or check failed; open, listed in signoff/pending:
+sweep` (runs/release-1.4.rst). The engine and the top each gave SIGNOFF
+PASS, and SIGNOFF PASS again with `--release`. Every own check passed but
+the gather sweep, which is listed, and both port checks passed. The flat
+clock check reads `clk` insertion 4.894 ns and skew 0.544 ns at the slow
+corner, against 5.1 and 0.7. The gather rate misses the requirement
+(1.073 samples per cycle at the worst degenerate map found, against 1.1),
+as listed in `signoff/pending`.
 
 ## Targets
 
-Every figure comes from release 1.2, the run of `make signoff` on commit
-8bd984d (runs/release-1.2.rst), unless the row names another run. Release
-1.3 (runs/release-1.3.rst) changes the rows that name it.
+Every figure comes from release 1.4, the run of `make signoff` on commit
+6e3ffaa (runs/release-1.4.rst), unless the row names another run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 115 MHz (8.695 ns) | release 1.3: setup slack at the slow corner engine +0.519 ns, top +0.022 ns | runs/release-1.3.rst |
-| hold | no violation at the slow and fast corners | release 1.3: engine +0.062 ns, top +0.051 ns at the fast corner | runs/release-1.3.rst |
-| readout clock | 62.5 MHz, asynchronous | readout paths meet setup and hold; port register skew 0.222 ns | runs/release-1.2.rst |
-| scan shift | 25 MHz | shift mode meets setup and hold at both levels; flat shift setup +12.0 ns | runs/release-1.2.rst |
+| core clock | 115 MHz (8.695 ns) | setup slack at the slow corner engine +0.519 ns, top +0.230 ns; flat over both levels +0.230 ns | runs/release-1.4.rst |
+| hold | no violation at the slow and fast corners | engine +0.062 ns, top +0.051 ns at the fast corner; flat +0.051 ns | runs/release-1.4.rst |
+| readout clock | 62.5 MHz, asynchronous | readout paths meet setup and hold; `rd_clk` port register skew 0.077 ns; flat `rd_clk` insertion 1.899 ns, skew 0.139 ns at the slow corner | runs/release-1.4.rst |
+| scan shift | 25 MHz | shift mode meets setup and hold at both levels; flat shift setup +11.3 ns; scan shift simulation passes on every chain | runs/release-1.4.rst |
 | setup / hold uncertainty | 0.26 ns / 50 ps | in the SDC of both levels, judged by sign-off's sdc check | constraints/ |
-| port budgets | frame 3.9 ns, readout 6.4 ns, scan 40% of the shift period | constrained and sdc checks pass at both levels; port register skew at the top 0.133 ns (`clk`) and 0.222 ns (`rd_clk`) against 0.5 | runs/release-1.2.rst |
-| clock insertion delay | at most 5.1 ns over both levels | **missed in release 1.3**: 5.338 ns at the slow corner (flat clock check); 4.698 ns in release 1.2; listed in signoff/pending | runs/release-1.3.rst |
-| clock skew | at most 0.7 ns over both levels | **missed in release 1.3**: `clk` 0.902 ns at the slow corner (flat clock check); 0.552 ns in release 1.2; listed in signoff/pending | runs/release-1.3.rst |
-| partition utilization | 53% | engine 54.6%, top's own area 54.4% (floorplan check) | runs/release-1.2.rst |
-| outline | about 3:2; goal at most 2,700,000 um2 engine, 12,270,000 um2 top | top 4,230.72 x 2,816.10 um (1.50:1, 11,914,131 um2), engine 1,924.32 x 1,360.80 um (2,618,615 um2); goals pass | runs/release-1.2.rst |
+| port budgets | frame 3.9 ns, readout 6.4 ns, scan 40% of the shift period | constrained and sdc checks pass at both levels; port register skew at the top in functional mode 0.069 ns (`clk`) and 0.077 ns (`rd_clk`) against 0.5, in shift mode 0.245 ns (`clk`) against 1.2 | runs/release-1.4.rst |
+| clock insertion delay | at most 5.1 ns over both levels | `clk` 4.894 ns at the slow corner, 2.228 ns at the fast corner (flat clock check); release 1.3 missed it at 5.338 ns | runs/release-1.4.rst |
+| clock skew | at most 0.7 ns over both levels | `clk` 0.544 ns at the slow corner, 0.292 ns at the fast corner (flat clock check); release 1.3 missed it at 0.902 ns | runs/release-1.4.rst |
+| partition utilization | 53% | engine 54.6%, top's own area 54.1% (floorplan check) | runs/release-1.4.rst |
+| outline | about 3:2; goal at most 2,700,000 um2 engine, 12,270,000 um2 top | top 4,230.72 x 2,816.10 um (1.50:1, 11,914,131 um2), engine 1,924.32 x 1,360.80 um (2,618,615 um2); goals pass | runs/release-1.4.rst |
 | channels between partitions | at most 50 um | 49.1 um (west and east middle channels) | scripts/check_floorplan.tcl |
-| static IR drop | engine 2.0%, top 1.0% (3% per rail) | release 1.3: engine 0.082%, top 0.104% | runs/release-1.3.rst |
-| routing layers | engine Metal1 to Metal5, top to TopMetal1, no TopMetal2 | no TopMetal2 shape in either GDS | runs/release-1.2.rst |
-| DRC and LVS | no violation, no waiver | engine: DRC 0 with the main and extra rules, LVS clean; top: DRC 0 with the main rules (extra rules off, as at a release of over 10,000 cells), LVS clean | runs/release-1.2.rst |
-| slew, capacitance, fanout | the library's limits | sign-off's electrical check passes at both levels | runs/release-1.2.rst |
-| antennas | the kit's rule, no waiver | sign-off's antenna check passes; stricter deck: none over 220, 6 gate shapes standing (release 1.0: two at 275.6) | runs/release-1.2.rst, runs/antenna-2.rst |
+| static IR drop | engine 2.0%, top 1.0% (3% per rail) | engine 0.082%, top 0.104% | runs/release-1.4.rst |
+| routing layers | engine Metal1 to Metal5, top to TopMetal1, no TopMetal2 | no TopMetal2 shape in either GDS | runs/release-1.4.rst |
+| DRC and LVS | no violation, no waiver | engine: DRC 0 with the main and extra rules (862), LVS clean; top: DRC 0 with the main rules (590; extra rules off, as at a release of over 10,000 cells), LVS clean | runs/release-1.4.rst |
+| slew, capacitance, fanout | the library's limits | sign-off's electrical check passes at both levels | runs/release-1.4.rst |
+| antennas | the kit's rule, no waiver | sign-off's antenna check passes; stricter deck: none over 220, 6 gate shapes standing (release 1.0: two at 275.6) | runs/release-1.4.rst, runs/antenna-2.rst |
 | throughput | one frame per 1,024 cycles | 1,024 cycles per frame (bench `workload`) | runs/bench-1.rst |
 | gather rate | at least 1.1 samples per cycle | **missed**: 1.073 at the worst geometry that the model's sweep found, a degenerate ellipse on a word-column crossing (`center_x` 0x07FF, `center_y` 0x3F80, t00 0, t01 0x0028, t10 0x4000, t11 0, `radius[r]` 0x3F00 - 13 r); 1.083 counted at the arbiter on the RTL for a like geometry; 1.70 on the workload and 1.30 at the worst circle (bench); the worst gather found, 2,864 cycles, still fits the 3,072 cycles that an engine has per frame (model); listed in signoff/pending | runs/gather-model.rst |
 | coordinate to sample latency | at most 9 cycles without conflicts | 8 cycles from the coordinate to the interpolated sample on every point granted at its first arbitration, in the top's twelve runs and the engine's bench (RTL); conflicted points up to 37 | runs/latency-1.rst |
-| cells | about 17,000 per engine, 11,000 top, 79,000 placed | 51,152 per engine and 25,739 in the top, 230,347 placed in all; the plan's corrected size | runs/release-1.2.rst, doc/plan.rst |
-| coverage | 90% of lines and branches | 99.3% of lines and 98.9% of branches | runs/release-1.2.rst |
-| mutants | 26 of 30 and 14 of 20 | top 27 of 30 and 18 of 20, engine 29 of 30 and 18 of 20 | runs/release-1.2.rst, runs/mutants-1.rst |
-| port check: remap table | every memory and clock gate mapped | REMAP PASS on the final netlists (18 memories, 239 clock gates) | runs/release-1.2.rst |
-| port check: result streams | sky130 and IHP bit-identical | identical on all 12 runs on the final netlists | runs/release-1.2.rst |
+| cells | about 17,000 per engine, 11,000 top, 79,000 placed | 51,152 per engine and 25,406 in the top, 230,014 placed in all; the plan's corrected size | runs/release-1.4.rst, doc/plan.rst |
+| coverage | 90% of lines and branches | top 99.3% of lines and 98.9% of branches, engine 99.1% and 99.0% | runs/release-1.4.rst |
+| mutants | 26 of 30 and 14 of 20 | top 27 of 30 and 18 of 20, engine 29 of 30 and 18 of 20; by the design's own bench alone, as under `--release`, top 26 and 18, engine 28 and 17 | runs/release-1.4.rst, runs/mutants-1.rst |
+| port check: remap table | every memory and clock gate mapped | REMAP PASS on the final netlists (18 memories, 239 clock gates) | runs/release-1.4.rst |
+| port check: result streams | sky130 and IHP bit-identical | identical on all 12 runs on the final netlists | runs/release-1.4.rst |
 
 The cell count is far above the requirements' estimate of 79,000 placed
 cells. IHP SG13G2 has no full-adder cell, so each of the DFT lanes' 12 x 11
@@ -107,6 +107,13 @@ Closed:
   without antenna diodes. The routed top entered the ECO at -0.48 ns
   where the clean build had entered at -1.38 ns, and its detailed routing
   took 50 min against 2 h 51 min (runs/closure-1.rst).
+- Clock insertion and skew: release 1.3 missed them (5.338 ns and
+  0.902 ns for `clk` at the slow corner) because the ECO's first round
+  relieved slow clock pins by moving leaf drivers and buffering single
+  flops, and its clock window then delayed the rest of the tree to the
+  latest sink. The ECO now relieves them by group from nearby clock nets
+  and caps its window at 5.0 ns. Release 1.4 reads 4.894 ns and 0.544 ns,
+  with top setup +0.230 ns and hold +0.051 ns (runs/release-1.4.rst).
 - Release 1.2: `make signoff` passed as one command from a clean checkout
   in 3 h 58 min, with SIGNOFF PASS at both levels (and under `--release`),
   every own check and both port checks. Decap cells fill both levels
@@ -150,11 +157,6 @@ Closed:
 
 Open:
 
-- Clock insertion and skew in release 1.3: the flat check reads 5.338 ns
-  and 0.902 ns for `clk` at the slow corner, against 5.1 and 0.7. The
-  ECO's clock window put the top's sinks from 4.436 to 5.337 ns. The
-  cause was not traced. The pull after the tree, new in this release, is
-  the first suspect (runs/release-1.3.rst).
 - Gather rate. Maps that put every point on a word-column crossing claim
   all four banks with every neighbourhood, and the worst that the model's
   sweep found gathers at 1.073 samples per cycle (2,864 cycles against
@@ -172,11 +174,21 @@ Open:
   340 um outside the spine, and the step that pulls such cells back after
   the tree mends the paths without preventing that placement
   (runs/release-1.3.rst).
-- The top's setup margin is +0.022 ns in release 1.3 (hold +0.051 ns),
-  against +0.235 ns in release 1.2, and its IR drop rose from 0.067% to
-  0.104%. Neither change was traced (runs/release-1.3.rst).
-- Release 1.2 has run on one machine of the kind. The engine's slowest DRC
-  deck took 2,015 s against a time-out of 480 minutes.
+- The top's IR drop rose from 0.067% in release 1.2 to 0.104% in releases
+  1.3 and 1.4, for a cause not traced (runs/release-1.4.rst).
+- The top's tree step still relieves slow register clock pins one by one
+  and moves leaf drivers (`flow/common/clock_pin_slew.tcl`), the relief that
+  caused release 1.3's clock miss when the ECO used it. The ECO now has
+  its own grouped relief, whose grouping loop repeats the tree step's.
+  The ECO's comment on its relief also tells of the builds that led to
+  it. Changing either file runs the tree or the ECO of both levels again,
+  so both wait for the next layout (runs/release-1.4.rst).
+- The ECO's clock window is capped at 5.0 ns at the top and warns of
+  later sinks (FLW-0991) but does not stop the build; the flat clock
+  check is what fails a late tree.
+- The engine's slowest DRC deck took 1,704 s in release 1.4 (1,398 s and
+  2,015 s in releases 1.3 and 1.2) against a time-out of 480 minutes. All
+  releases ran on machines of one kind.
 - The engine's VDD drop rose from 0.068% to 0.082% with the decap cells,
   for a cause not traced.
 - The engine's patience is 8 (480 minutes) because deck `extra4` was still
