@@ -14,10 +14,9 @@ partitions (`ace_engine`, four 512 x 64 frame banks each) sit in a top
 ![Routed top with its four engines](runs/release-1.4-ace_top.png)
 
 **Status: Release 1.4 (commit 6e3ffaa), signed off with one listed miss,
-the gather rate.** `make signoff
-SIGNOFF_FLAGS=--record` ran on the release commit and ended with `make
-signoff: no level or check failed; open, listed in signoff/pending:
-sweep` (runs/release-1.4.rst). The engine and the top each gave SIGNOFF
+the gather rate.** `make signoff SIGNOFF_FLAGS=--record` ran on the
+release commit and ended with `make signoff: no level or check failed;
+open, listed in signoff/pending: sweep` (runs/release-1.4.rst). The engine and the top each gave SIGNOFF
 PASS, and SIGNOFF PASS again with `--release`. Every own check passed but
 the gather sweep, which is listed, and both port checks passed. The flat
 clock check reads `clk` insertion 4.894 ns and skew 0.544 ns at the slow
@@ -72,8 +71,8 @@ Closed:
   written after a core reset that reaches the host carries the flag, also
   when a readout reset flushed the record that carried it first. The
   bench judges the flag on every header, and `core_reset_words` ends with
-  that case, which failed on the earlier result FIFO (*Interface and behaviour*, Result records;
-  *Bench notes*).
+  that case, which failed on the earlier result FIFO (*Interface and
+  behaviour*, Result records; *Bench notes*).
 - The specification on readout after resets: the window in which a
   readout reset can repeat a dump or count a taken record, the old words
   that come out after a core reset, the bound after which a new record
@@ -177,8 +176,8 @@ Open:
 - The top's IR drop rose from 0.067% in release 1.2 to 0.104% in releases
   1.3 and 1.4, for a cause not traced (runs/release-1.4.rst).
 - The top's tree step still relieves slow register clock pins one by one
-  and moves leaf drivers (`flow/common/clock_pin_slew.tcl`), the relief that
-  caused release 1.3's clock miss when the ECO used it. The ECO now has
+  and moves leaf drivers (`flow/common/clock_pin_slew.tcl`), the relief
+  that caused release 1.3's clock miss when the ECO used it. The ECO now has
   its own grouped relief, whose grouping loop repeats the tree step's.
   The ECO's comment on its relief also tells of the builds that led to
   it. Changing either file runs the tree or the ECO of both levels again,
