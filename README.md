@@ -13,16 +13,17 @@ partitions (`ace_engine`, four 512 x 64 frame banks each) sit in a top
 
 ![Routed top with its four engines](runs/release-1.4-ace_top.png)
 
-**Status: Release 1.4 (commit 6e3ffaa), signed off with one listed miss,
-the gather rate.** `make signoff SIGNOFF_FLAGS=--record` ran on the
-release commit and ended with `make signoff: no level or check failed;
-open, listed in signoff/pending: sweep` (runs/release-1.4.rst). The engine and the top each gave SIGNOFF
-PASS, and SIGNOFF PASS again with `--release`. Every own check passed but
-the gather sweep, which is listed, and both port checks passed. The flat
-clock check reads `clk` insertion 4.894 ns and skew 0.544 ns at the slow
-corner, against 5.1 and 0.7. The gather rate misses the requirement
-(1.073 samples per cycle at the worst degenerate map found, against 1.1),
-as listed in `signoff/pending`.
+**Status: Release 1.4 (commit 6e3ffaa), not signed off: the gather rate
+misses its target, as listed in `signoff/pending`.** `make signoff
+SIGNOFF_FLAGS=--record` ran on the release commit and ended with `make
+signoff: no level or check failed; open, listed in signoff/pending: sweep`
+(runs/release-1.4.rst). The engine and the top each gave SIGNOFF PASS, and
+SIGNOFF PASS again with `--release`. Every own check passed but the gather
+sweep, which is listed, and both port checks passed. The flat clock check
+reads `clk` insertion 4.894 ns and skew 0.544 ns at the slow corner,
+against 5.1 and 0.7. The gather rate misses the requirement (1.073 samples
+per cycle at the worst degenerate map found, against 1.1), as listed in
+`signoff/pending`.
 
 ## Targets
 
